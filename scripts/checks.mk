@@ -1,0 +1,91 @@
+# ============================================================================
+# checks.mk   Project sign-off scripts and their bad cases
+# ============================================================================
+OPENROAD     ?= openroad -no_init -exit
+CHECKS_DB    ?= $(BUILD_DIR)/final.odb
+CHECKS_PLACE ?= $(BUILD_DIR)/4_place.odb
+CHECKS_SYNTH ?= $(BUILD_DIR)/1_synth.v
+CHECKS_SPEF  ?=
+CHECKS_OUT   ?= $(BUILD_DIR)/checks
+CHECKS_LOGS  := build/checks/logs
+
+checks_env = CHECK_DB=$(1) CHECK_SYNTH=$(CHECKS_SYNTH) CHECK_OUT=$(CHECKS_OUT) $(if $(CHECKS_SPEF),CHECK_SPEF=$(CHECKS_SPEF))
+
+.PHONY: checks checks-bad check-clock check-clock-bad check-stages check-stages-bad clone-list clone-list-bad \
+    check-four-state check-four-state-bad
+
+checks: check-clock check-stages clone-list check-scan check-four-state
+
+# Every target here must fail on its bad case.
+checks-bad: check-clock-bad check-stages-bad clone-list-bad check-scan-bad check-four-state-bad
+
+include scripts/scan_shift.mk
+
+# ============================================================================
+# Clock tree, utilization and SLVT share
+# ============================================================================
+check-clock: $(CHECKS_DB)
+	@mkdir -p $(CHECKS_LOGS)
+	$(call checks_env,$<) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(CHECKS_LOGS)/clock_report.log
+
+# The placed database has no tree yet, and the second case moves half of the
+# cells to SLVT.
+check-clock-bad: $(CHECKS_PLACE) $(CHECKS_DB)
+	@mkdir -p $(CHECKS_LOGS)
+	! $(call checks_env,$(CHECKS_PLACE)) $(OPENROAD) scripts/clock_report.tcl > $(CHECKS_LOGS)/clock_report_no_tree.log 2>&1
+	grep -q 'FAIL clock_report: no clock tree' $(CHECKS_LOGS)/clock_report_no_tree.log
+	! $(call checks_env,$(CHECKS_DB)) CHECK_DAMAGE=tests/cases/clock_report_slvt.tcl $(OPENROAD) scripts/clock_report.tcl \
+	    > $(CHECKS_LOGS)/clock_report_slvt.log 2>&1
+	grep -q 'FAIL clock_report: .*SLVT share' $(CHECKS_LOGS)/clock_report_slvt.log
+
+# ============================================================================
+# Stage table
+# ============================================================================
+check-stages: $(CHECKS_DB)
+	@mkdir -p $(CHECKS_LOGS)
+	$(call checks_env,$<) $(OPENROAD) scripts/stage_table.tcl 2>&1 | tee $(CHECKS_LOGS)/stage_table.log
+
+check-stages-bad: $(CHECKS_DB)
+	@mkdir -p $(CHECKS_LOGS)
+	! $(call checks_env,$<) CHECK_OUT=build/checks/bad CHECK_DAMAGE=tests/cases/stage_table_lost_names.tcl \
+	    $(OPENROAD) scripts/stage_table.tcl > $(CHECKS_LOGS)/stage_table_lost_names.log 2>&1
+	grep -q 'FAIL stage_table: no timed endpoint in fa_x3' $(CHECKS_LOGS)/stage_table_lost_names.log
+
+# ============================================================================
+# Clone list
+# ============================================================================
+clone-list: $(CHECKS_DB) $(CHECKS_SYNTH)
+	@mkdir -p $(CHECKS_LOGS)
+	$(call checks_env,$<) $(OPENROAD) scripts/clone_list.tcl 2>&1 | tee $(CHECKS_LOGS)/clone_list.log
+
+clone-list-bad: $(CHECKS_DB) $(CHECKS_SYNTH)
+	@mkdir -p $(CHECKS_LOGS)
+	! $(call checks_env,$<) CHECK_OUT=build/checks/bad CHECK_DAMAGE=tests/cases/clone_list_dead_copy.tcl \
+	    $(OPENROAD) scripts/clone_list.tcl > $(CHECKS_LOGS)/clone_list_dead_copy.log 2>&1
+	grep -q 'opa_r_fm\[0\]_reg drives nothing' $(CHECKS_LOGS)/clone_list_dead_copy.log
+
+# ============================================================================
+# Four-state simulation of the RTL
+# ============================================================================
+# The kit's own ICGx1_ASAP7_75t_R model serves in Icarus.
+FOUR_STATE_DIR := build/checks/four_state
+FOUR_STATE_RTL := $(sort $(wildcard rtl/*.v)) rtl/macros/fakeregfile_64x64.v
+FOUR_STATE_ICG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+four_state_compile = iverilog -g2005 -s four_state_tb -o $(FOUR_STATE_DIR)/$(2).vvp scripts/four_state_tb.v $(1) \
+    $(FOUR_STATE_ICG) 2>&1 | { grep -v 'sorry: ifnone' || true; }
+four_state_run     = vvp -n $(FOUR_STATE_DIR)/$(1).vvp 2>&1 | tee $(FOUR_STATE_DIR)/$(1).log
+
+check-four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	$(call four_state_compile,$(FOUR_STATE_RTL),rtl)
+	$(call four_state_run,rtl)
+
+# The ring control register loses its reset in the bad case.
+check-four-state-bad:
+	@mkdir -p $(FOUR_STATE_DIR)
+	sed -f tests/cases/four_state_lost_reset.sed rtl/fgu_ring.v > $(FOUR_STATE_DIR)/fgu_ring.v
+	! cmp -s rtl/fgu_ring.v $(FOUR_STATE_DIR)/fgu_ring.v
+	$(call four_state_compile,$(filter-out rtl/fgu_ring.v,$(FOUR_STATE_RTL)) $(FOUR_STATE_DIR)/fgu_ring.v,lost_reset)
+	! $(call four_state_run,lost_reset)
+	grep -q 'FAIL four_state' $(FOUR_STATE_DIR)/lost_reset.log
