@@ -1,0 +1,165 @@
+# ============================================================================
+# cts.tcl   Clock tree, gate taps and post-tree timing repair
+# ============================================================================
+source flow/common.tcl
+
+read_stage $build_dir/4_place.odb {SS FF}
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Clock gates in SLVT
+# ============================================================================
+set gate_count 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(ICGx\d+)_ASAP7_75t_[RL]$} $master_name -> gate]} {
+        $inst swapMaster [[ord::get_db] findMaster ${gate}_ASAP7_75t_SL]
+        incr gate_count
+    }
+}
+puts "clock gates moved to SLVT: $gate_count"
+
+# ============================================================================
+# Register file gates off the tree
+# ============================================================================
+# The tree builder would balance the macro clocks against the flops. Their
+# gates are taken off clk here and tapped on an upper tree level below, so
+# that read data leaves early and the macro input hold is easier to meet.
+set macro_gates {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin_name {rclk wclk} {
+        set net [[$inst findITerm $pin_name] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                lappend macro_gates [$iterm getInst]
+            }
+        }
+    }
+}
+foreach gate $macro_gates {
+    [$gate findITerm CLK] disconnect
+}
+puts "register file gates taken off the tree: [llength $macro_gates]"
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# Clock wires are estimated on M5, where they are routed, in place of the
+# platform's average clock layer.
+set_wire_rc -clock -layer M5
+
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers \
+    -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+repair_clock_nets
+
+# ============================================================================
+# Legalize the tree
+# ============================================================================
+detailed_placement
+check_placement
+
+# ============================================================================
+# Propagated clocks
+# ============================================================================
+# The port budgets count from the mean clock arrival, which exists only now,
+# so the SDC is read again before the taps and any timing repair.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+estimate_parasitics -placement
+
+# ============================================================================
+# Register file gate taps
+# ============================================================================
+# Each macro gate hangs on the nearest clk tree buffer whose output arrives
+# about macro_clock_lead ahead of the median flop, less the gate's own delay.
+# The tree is walked from the port through buffers only, so gated branches
+# and the ring clock tree are never tapped.
+set macro_clock_lead 100.0
+set gate_delay       40.0
+set tap_window       30.0
+
+set flop_arrivals [lsort -real [lmap pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    get_property $pin arrival_max_rise
+}]]
+set median_arrival [lindex $flop_arrivals [expr {[llength $flop_arrivals] / 2}]]
+set tap_target     [expr {$median_arrival - $macro_clock_lead - $gate_delay}]
+
+set tree_buffers {}
+set level_nets [list [[$block findBTerm clk] getNet]]
+while {[llength $level_nets]} {
+    set next_nets {}
+    foreach net $level_nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+                lappend tree_buffers [list $inst $arrival]
+                lappend next_nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    set level_nets $next_nets
+}
+
+set taps {}
+foreach entry $tree_buffers {
+    if {abs([lindex $entry 1] - $tap_target) <= $tap_window} {
+        lappend taps [lindex $entry 0]
+    }
+}
+puts [format "clk flops: median arrival %.1f ps, tap target %.1f ps, %d of %d tree buffers in the window" \
+    $median_arrival $tap_target [llength $taps] [llength $tree_buffers]]
+if {[llength $taps] == 0} {
+    error "no clk tree buffer arrives within $tap_window ps of $tap_target ps"
+}
+
+foreach gate $macro_gates {
+    lassign [$gate getLocation] gate_x gate_y
+    set best      ""
+    set best_dist 0
+    foreach tap $taps {
+        lassign [$tap getLocation] tap_x tap_y
+        set dist [expr {abs($tap_x - $gate_x) + abs($tap_y - $gate_y)}]
+        if {$best eq "" || $dist < $best_dist} {
+            set best      $tap
+            set best_dist $dist
+        }
+    }
+    set tap_net [[$best findITerm Y] getNet]
+    [$gate findITerm CLK] connect $tap_net
+    puts [format "tap %-48s on %-28s %6.1f um" [$gate getName] [$tap_net getName] [expr {double($best_dist) / $dbu}]]
+}
+estimate_parasitics -placement
+report_clock_latency -clock clk > $build_dir/5_cts_latency.rpt
+
+# ============================================================================
+# Timing repair at SS and FF
+# ============================================================================
+set cts_hold_margin 5
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin 0
+detailed_placement
+check_placement
+
+# ============================================================================
+# Reports
+# ============================================================================
+estimate_parasitics -placement
+set report $build_dir/5_cts.rpt
+report_checks -scenes SS -path_delay max -group_path_count 5 -format end > $report
+report_checks -scenes FF -path_delay min -group_path_count 5 -format end >> $report
+report_checks -scenes SS -path_delay max -fields {fanout capacitance slew} >> $report
+report_checks -scenes FF -path_delay min >> $report
+set handle [open $report a]
+puts $handle [format "%-24s %10.1f ps" "worst setup slack" [sta::time_sta_ui [sta::worst_slack_scene SS max]]]
+puts $handle [format "%-24s %10.1f ps" "total negative slack" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd SS max]]]
+puts $handle [format "%-24s %10.1f ps" "worst hold slack" [sta::time_sta_ui [sta::worst_slack_scene FF min]]]
+close $handle
+puts [exec tail -3 $report]
+
+write_db $build_dir/5_cts.odb

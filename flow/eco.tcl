@@ -1,0 +1,112 @@
+# ============================================================================
+# eco.tcl   Timing ECO on the routed block with extracted parasitics
+# ============================================================================
+source flow/common.tcl
+
+set ::clock_tree_built 1
+read_stage $build_dir/6_route.odb {SS FF}
+set block [ord::get_db_block]
+
+# ============================================================================
+# Extracted parasitics
+# ============================================================================
+# The SPEF comes from a session of its own, because extraction drops the
+# router's patches from the loaded database. The kit has one set of rules,
+# so both corners read the same file.
+read_spef -corner SS $build_dir/6_route.spef
+read_spef -corner FF $build_dir/6_route.spef
+
+proc violations {} {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene SS max]]
+    set hold  [expr {min([sta::time_sta_ui [sta::worst_slack_scene SS min]], \
+                         [sta::time_sta_ui [sta::worst_slack_scene FF min]])}]
+    return [dict create \
+        setup_ps        $setup \
+        tns_ps          [sta::time_sta_ui [sta::total_negative_slack_scene_cmd SS max]] \
+        hold_ps         $hold \
+        slew            [sta::max_slew_violation_count] \
+        capacitance     [sta::max_capacitance_violation_count] \
+        fanout          [sta::max_fanout_violation_count]]
+}
+
+proc report_state {title state} {
+    set handle [open $::build_dir/7_eco.rpt a]
+    puts $handle $title
+    dict for {key value} $state {
+        puts $handle [format "  %-14s %10s" $key $value]
+    }
+    close $handle
+}
+
+set before [violations]
+file delete $build_dir/7_eco.rpt
+report_state "before ECO" $before
+
+set failing [expr {[dict get $before setup_ps] < 0 || [dict get $before hold_ps] < 0 ||
+                   [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
+if {!$failing} {
+    puts "ECO: nothing fails with extracted parasitics, database unchanged"
+    file copy -force $build_dir/6_route.odb $build_dir/7_eco.odb
+    exit
+}
+
+report_checks -scenes SS -path_delay max -group_path_count 10 -format end >> $build_dir/7_eco.rpt
+report_checks -scenes {SS FF} -path_delay min -group_path_count 10 -format end >> $build_dir/7_eco.rpt
+
+# ============================================================================
+# Net snapshot
+# ============================================================================
+# A net keeps its wires only if its pins and their cells stay where they were.
+proc net_pins {} {
+    set pins {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+set pins_before [net_pins]
+
+# ============================================================================
+# Repair
+# ============================================================================
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+detailed_placement
+check_placement
+
+set rerouted 0
+dict for {name terms} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+}
+puts "ECO: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/7_congestion.rpt
+
+detailed_route -output_drc $build_dir/7_route_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1
+
+# ============================================================================
+# After
+# ============================================================================
+write_db $build_dir/7_eco.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_eco.spef
+read_spef -corner SS $build_dir/7_eco.spef
+read_spef -corner FF $build_dir/7_eco.spef
+report_state "after ECO, $rerouted nets routed again" [violations]

@@ -1,0 +1,34 @@
+# ============================================================================
+# place_global.tcl   Scan flops, global placement and scan chains
+# ============================================================================
+source flow/common.tcl
+
+read_stage $build_dir/3_pdn.odb {SS FF}
+
+# ============================================================================
+# Constants and scan flops
+# ============================================================================
+repair_tie_fanout -separation 0.5 */[join $tie_high /]
+repair_tie_fanout -separation 0.5 */[join $tie_low /]
+
+source flow/scan_swap.tcl
+
+# ============================================================================
+# Global placement
+# ============================================================================
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+source flow/scan_stitch.tcl
+
+# ============================================================================
+# Checks
+# ============================================================================
+source flow/place_checks.tcl
+
+write_db $build_dir/4_1_place_gp.odb
