@@ -415,6 +415,9 @@ The ring reads a copy of the counters. Each time bit 6 of a free-running 7-bit
 count in ``clk`` changes (every 64 cycles), a snapshot of all four counters,
 which is not reset, is loaded. That bit crosses to ``ring_clk`` through a
 synchronizer, and the ring side copies the snapshot when it sees the change.
+The count is 0 in the cycle that follows E1 of a core reset (section 9.4), so a
+snapshot is loaded at every 64th rising ``clk`` edge after E1 and holds the
+events of the cycles that end two or more edges before its load.
 Each edge detector resets to its own synchronizer's output, so a reset of
 either side causes at most one extra copy of a stable snapshot.
 

@@ -41,6 +41,13 @@
 #define SNAPSHOT_ROWS   130
 #define COUNTER_SETTLE  (SNAPSHOT_ROWS + 30)
 
+// The 7-bit snapshot count is 0 in the first row out of core reset, so a
+// snapshot is loaded at the end of every row where it reads 63. It holds
+// the events of the rows up to two before. Exact reads keep events this
+// many rows clear of the load on both sides, to allow for that lag.
+#define SNAPSHOT_PERIOD 64
+#define SNAPSHOT_GAP    3
+
 enum { ROW_CYCLE = 1, ROW_RING = 2, ROW_END = 3 };
 enum { RING_NORMAL = 1, RING_FIRST = 2, RING_PROBE = 3, RING_RESET_MARK = 9 };
 enum { READS_RS1 = 1, READS_RS2 = 2, READS_RD = 4 };
@@ -83,6 +90,8 @@ typedef struct {
     uint32_t data_high;
     int      counter, counter_high;
     int      sample_first, sample_last;
+    double   sample_ns;
+    int      snapshot_row;
 } ring_entry;
 
 typedef struct {
@@ -798,6 +807,7 @@ static void ring_send_kind(gen *g, int kind, uint64_t packet)
     e->packet = packet;
     e->counter = -1;
     e->counter_high = -1;
+    e->snapshot_row = -1;
 
     if (kind == RING_NORMAL) {
         if (!g->ring_rst_n || g->row < g->ring_release_row + 4)
@@ -815,6 +825,7 @@ static void ring_send_kind(gen *g, int kind, uint64_t packet)
     }
     g->ring_last_present = present;
     sample = present + RING_NS / 2;
+    e->sample_ns = sample;
     e->sample_first = row_of_ns(sample) - 1;
     e->sample_last = row_of_ns(sample) + 1;
     if (e->sample_last > g->ring_last_sample)
@@ -920,15 +931,23 @@ static void resolve_counters(gen *g)
         if (e->counter >= 0) {
             uint64_t low = UINT64_MAX, high = 0;
             int first = e->sample_first - SNAPSHOT_ROWS;
+            int last = e->sample_last + 2;
 
             if (e->sample_last >= g->row)
                 fail(g, "counter read past the last row");
-            for (int row = first; row <= e->sample_last + 2; row++) {
+            if (e->snapshot_row >= 0) {
+                first = e->snapshot_row - SNAPSHOT_GAP;
+                last = e->snapshot_row + SNAPSHOT_GAP;
+            }
+            for (int row = first; row <= last; row++) {
                 if (g->rows[row].count_low[e->counter] < low)
                     low = g->rows[row].count_low[e->counter];
                 if (g->rows[row].count_high[e->counter] > high)
                     high = g->rows[row].count_high[e->counter];
             }
+            if (e->snapshot_row >= 0 && low != high)
+                fail(g, "counter %d counts within %d rows of the snapshot at row %d", e->counter, SNAPSHOT_GAP,
+                     e->snapshot_row);
             if ((low >> 32) != (high >> 32))
                 fail(g, "counter range crosses 2^32");
             e->expect |= (uint32_t)low;
@@ -1620,6 +1639,28 @@ static void pipes_graphics(gen *g, int tid)
     }
 }
 
+// Products within 256 of zero in every lane. A negative product of -128 or
+// more rounds up to 0, which takes a carry through every bit of the lane.
+static void pipes_pixel_rounding(gen *g, int tid, int count)
+{
+    for (int k = 0; k < count; k++) {
+        uint64_t pixels = next_random(g) & 0xFFFFFFFF00000000ULL, scales = 0;
+        int r = 2 * (k % 14);
+
+        for (int lane = 0; lane < 4; lane++) {
+            int pixel = 1 + random_below(g, k % 2 ? 255 : 4);
+            int scale = (random_below(g, 513) - 256) / pixel;
+
+            pixels |= (uint64_t)pixel << (8 * lane);
+            scales |= (uint64_t)(uint16_t)scale << (16 * lane);
+        }
+        stream_load(tid, r, pixels);
+        stream_load(tid, r + 1, scales);
+        stream_checked(tid, FGU_OP_FMUL8X16, r, r + 1, random_below(g, 4));
+    }
+    stream_flush_stores(tid);
+}
+
 // One operand is shared by a batch of up to 27 operations. It sits in
 // register 27 and the other operands in registers 0..26.
 typedef struct {
@@ -1696,6 +1737,82 @@ static void pipes_alignment(gen *g, int tid, int is_double, int first_bit, int l
     shared_flush(tid, &batch);
 }
 
+// Neighbours that first differ at one bit, with a one just below it in both,
+// for every position. The leading one of the difference then falls on the
+// first differing bit or the one below it, the hard case for leading-zero
+// anticipation.
+static void pipes_borrow(gen *g, int tid, int is_double)
+{
+    int fraction_bits = is_double ? 52 : 23;
+    uint64_t sign = is_double ? 0x8000000000000000ULL : 0x80000000ULL;
+    int pair = 0;
+
+    for (int bit = 1; bit < fraction_bits; bit++) {
+        for (int lower_smaller = 0; lower_smaller < 2; lower_smaller++) {
+            uint64_t below = (1ULL << (bit - 1)) - 1;
+            uint64_t noise = next_random(g) & below;
+            int subtract = random_below(g, 2), swap = random_below(g, 2), rm = random_below(g, 4);
+            int opcode = (is_double ? FGU_OP_FADDD : FGU_OP_FADDS) + 2 * subtract;
+            uint64_t x = (is_double ? random_double(g, 20) : (uint32_t)random_single(g, 20)) & ~sign;
+            uint64_t y;
+
+            x |= 3ULL << (bit - 1);
+            y = x & ~(1ULL << bit) & ~below;
+            y |= lower_smaller ? (x & below & noise) : ((x & below) | noise);
+            if (!subtract)
+                y ^= sign;
+            if (!is_double) {
+                x = upper_noise(g, (uint32_t)x);
+                y = upper_noise(g, (uint32_t)y);
+            }
+            if (!outcome_clean(opcode, rm, swap ? y : x, swap ? x : y, 0))
+                continue;
+            stream_load(tid, 2 * pair, x);
+            stream_load(tid, 2 * pair + 1, y);
+            stream_checked(tid, opcode, 2 * pair + swap, 2 * pair + 1 - swap, rm);
+            pair = (pair + 1) % 14;
+        }
+    }
+    stream_flush_stores(tid);
+}
+
+// Magnitudes that are equal with the last fraction bit set, or differ in
+// that bit alone, with every sign pair and in every mode. Equal magnitudes
+// leave the operand order to the compare's carry-in alone.
+static void pipes_last_bit(gen *g, int tid, int is_double, int magnitudes)
+{
+    uint64_t sign = is_double ? 0x8000000000000000ULL : 0x80000000ULL;
+    int compare = is_double ? FGU_OP_FCMPD : FGU_OP_FCMPS;
+
+    for (int m = 0; m < magnitudes; m++) {
+        uint64_t x = (is_double ? random_double(g, 20) : random_single(g, 20)) & ~sign;
+        uint64_t value[4] = { x | 1, (x | 1) | sign, x & ~1ULL, (x & ~1ULL) | sign };
+
+        for (int r = 0; r < 4; r++) {
+            if (!is_double)
+                value[r] = upper_noise(g, (uint32_t)value[r]);
+            stream_load(tid, r, value[r]);
+        }
+        for (int rm = 0; rm < 4; rm++) {
+            for (int subtract = 0; subtract < 2; subtract++) {
+                int opcode = (is_double ? FGU_OP_FADDD : FGU_OP_FADDS) + 2 * subtract;
+
+                for (int a = 0; a < 4; a++) {
+                    for (int b = 0; b < 4; b++) {
+                        if ((a >= 2 && b >= 2) || !outcome_clean(opcode, rm, value[a], value[b], 0))
+                            continue;
+                        stream_checked(tid, opcode, a, b, rm);
+                    }
+                }
+            }
+        }
+        for (int a = 0; a < 4; a++)
+            for (int b = 0; b < 4; b++)
+                stream_checked(tid, compare, a, b, random_below(g, 4));
+        stream_flush_stores(tid);
+    }
+}
+
 // Random fractions at every shift from 0 to 60, added and subtracted
 static void pipes_random_alignment(gen *g, int tid, int is_double, int count)
 {
@@ -1744,32 +1861,32 @@ static void pipes_sticky(gen *g, int tid, int first_bit, int last_bit)
 
 // Effective subtraction of neighbours m units in the last place apart, for
 // every cancellation depth, with equal exponents and with exponents one apart
-static void pipes_cancellation(gen *g, int tid, int is_double)
+static void pipes_cancellation(gen *g, int tid, int is_double, int samples)
 {
     shared_batch batch = { .count = 0, .flags_only = 0 };
     int fraction_bits = is_double ? 52 : 23;
 
     for (int depth = 1; depth <= fraction_bits; depth++) {
-        for (int variant = 0; variant < 4; variant++) {
+        for (int variant = 0; variant < samples; variant++) {
             uint64_t m = (1ULL << (depth - 1)) | (next_random(g) & ((1ULL << (depth - 1)) - 1));
-            int subtract = variant & 1;
+            int subtract = random_below(g, 2);
             int opcode = (is_double ? FGU_OP_FADDD : FGU_OP_FADDS) + 2 * subtract;
             uint64_t y;
 
             shared_begin(g, &batch, is_double);
             if (is_double) {
                 batch.shared |= 0x0008000000000000ULL;
-                y = batch.shared - m - (variant & 2 ? 0x0010000000000000ULL : 0);
+                y = batch.shared - m - (variant & 1 ? 0x0010000000000000ULL : 0);
                 if (!subtract)
                     y ^= 0x8000000000000000ULL;
             } else {
                 uint32_t x_low = (uint32_t)batch.shared | 0x00400000u;
-                uint32_t y_low = x_low - (uint32_t)m - (variant & 2 ? 0x00800000u : 0);
+                uint32_t y_low = x_low - (uint32_t)m - (variant & 1 ? 0x00800000u : 0);
 
                 batch.shared = upper_noise(g, x_low);
                 y = upper_noise(g, subtract ? y_low : y_low ^ 0x80000000u);
             }
-            shared_add(tid, &batch, opcode, random_below(g, 4), y, variant >> 1);
+            shared_add(tid, &batch, opcode, random_below(g, 4), y, random_below(g, 2));
         }
     }
     shared_flush(tid, &batch);
@@ -1780,20 +1897,26 @@ static void test_pipes(const char *folder)
     gen *g = begin_test("pipes", 0x9E3779B97F4A7C15ULL);
 
     power_up(g);
-    note(g, "binary32 on t0, binary64 on t1, conversions on t2, graphics on t3");
+    note(g, "every operation, then operand sweeps of the FP adder");
     pipes_float(g, 0, 0);
     pipes_float(g, 1, 1);
     pipes_convert(g, 2);
     pipes_graphics(g, 3);
+    pipes_pixel_rounding(g, 3, 28);
     pipes_alignment(g, 2, 0, 0, 22);
     pipes_alignment(g, 3, 1, 0, 25);
     pipes_alignment(g, 2, 1, 26, 51);
-    pipes_cancellation(g, 3, 0);
-    pipes_cancellation(g, 0, 1);
+    pipes_cancellation(g, 3, 0, 4);
+    pipes_cancellation(g, 0, 1, 6);
+    pipes_cancellation(g, 2, 1, 6);
     pipes_sticky(g, 3, 0, 12);
-    pipes_sticky(g, 0, 13, 26);
+    pipes_sticky(g, 2, 13, 26);
     pipes_sticky(g, 1, 27, 40);
-    pipes_random_alignment(g, 1, 1, 244);
+    pipes_random_alignment(g, 3, 1, 244);
+    pipes_borrow(g, 0, 1);
+    pipes_borrow(g, 3, 0);
+    pipes_last_bit(g, 1, 1, 2);
+    pipes_last_bit(g, 2, 0, 1);
     pipes_random_alignment(g, 0, 0, 120);
     stream_run(g);
     finish(g, folder);
@@ -2431,6 +2554,51 @@ static void test_config(const char *folder)
 // Ring test
 // ============================================================================
 
+// First snapshot load row at or after the given row
+static int snapshot_row_from(gen *g, int row)
+{
+    int first = g->core_release_row + SNAPSHOT_PERIOD - 1;
+
+    if (row <= first)
+        return first;
+    return first + SNAPSHOT_PERIOD * ((row - first + SNAPSHOT_PERIOD - 1) / SNAPSHOT_PERIOD);
+}
+
+// Events stop well before a snapshot load and start again a few rows after
+// it, before the ring side copies it. The counters are then read between
+// that copy and the next, and must return the count as of the load. A copy
+// of the live count would hold the later events too.
+static void snapshot_read(gen *g, int counters)
+{
+    traffic_options burst = { 6, 0, 100, 0, 0, 0x11, 16 };
+    int snapshot, changed = 0;
+    double load_ns;
+
+    drain_loads(g);
+    snapshot = snapshot_row_from(g, g->row + 12);
+    idle(g, snapshot + SNAPSHOT_GAP + 1 - g->row);
+    traffic(g, &burst);
+    idle(g, 2);
+    for (int k = 0; k < counters; k++)
+        changed |= g->count_low[k] != g->rows[snapshot].count_low[k];
+    if (!changed)
+        fail(g, "no counter moves after the snapshot at row %d", snapshot);
+
+    // The copy lands 20 to 30 ns after the load edge and the next load is
+    // 75 ns after it, so the reads are sampled from 45 ns to 85 ns.
+    load_ns = (snapshot + 1 + ROW_ORIGIN) * CLK_NS;
+    while (next_falling(row_drive_ns(g->row)) + RING_NS / 2 < load_ns + 45.0)
+        step(g);
+    note(g, "counters read between two snapshot copies");
+    for (int k = 0; k < counters; k++) {
+        ring_read(g, 4 + 2 * k);
+        g->ring[g->ring_count - 1].snapshot_row = snapshot;
+    }
+    if (g->ring[g->ring_count - 1].sample_ns > load_ns + 85.0)
+        fail(g, "snapshot read sampled too late");
+    ring_settle(g);
+}
+
 static void counter_phase(gen *g, unsigned selects, traffic_options *options, int read_in_traffic)
 {
     ring_write(g, ADDR_CNTEN, 0);
@@ -2552,6 +2720,21 @@ static void test_ring(const char *folder)
         ring_read(g, 4 + 2 * k);
         idle(g, 10);
     }
+
+    // Exact counts as of one snapshot load
+    note(g, "counters against one snapshot");
+    ring_write(g, ADDR_CTRL, CTRL_CLEAR);
+    ring_write(g, ADDR_EVSEL, 0x3842);
+    ring_settle(g);
+    ring_write(g, ADDR_CTRL, 0);
+    ring_settle(g);
+    ring_write(g, ADDR_CNTEN, 0xF);
+    ring_settle(g);
+    options.rows = 150;
+    traffic(g, &options);
+    snapshot_read(g, 4);
+    ring_write(g, ADDR_CNTEN, 0);
+    ring_settle(g);
     finish(g, folder);
 }
 
@@ -2643,6 +2826,7 @@ static void test_resets(const char *folder)
     core_reset(g, 9, &options);
     options.rows = 200;
     traffic(g, &options);
+    snapshot_read(g, 2);
     ring_read(g, ADDR_CTRL);
     drain_loads(g);
     idle(g, 12);
@@ -2690,17 +2874,32 @@ static void test_resets(const char *folder)
 static void test_workload(const char *folder)
 {
     gen *g = begin_test("workload", 0x0F6E5D4C3B2A1908ULL);
-    traffic_options options = { 4000, 1, 100, 30, 0, 0x1F, 16 };
+    traffic_options options = { 4200, 1, 100, 30, 0, 0x1F, 16 };
     int start;
 
     power_up(g);
+
+    // Every counter passes 4096, which carries into bit 12
+    ring_write(g, ADDR_EVSEL, 0x1312);
+    ring_settle(g);
+    ring_write(g, ADDR_CNTEN, 0xF);
+    ring_settle(g);
     load_registers(g, 16);
+
     note(g, "sustained four-thread workload");
     start = g->row;
     traffic(g, &options);
     idle(g, 12);
     for (int row = start + 8; row < start + options.rows + 8; row++)
         g->rows[row].measure = 1;
+
+    ring_write(g, ADDR_CNTEN, 0);
+    idle(g, COUNTER_SETTLE);
+    for (int k = 0; k < 4; k++) {
+        ring_read(g, 4 + 2 * k);
+        ring_read(g, 5 + 2 * k);
+        idle(g, 10);
+    }
     finish(g, folder);
 }
 
