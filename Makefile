@@ -42,7 +42,7 @@ $(STAMPS)/pdn.sha: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl $(COMMON))
 
 $(STAMPS)/global_place.sha: $(BUILD_DIR)/3_pdn.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/3_pdn.odb flow/place_global.tcl flow/scan_swap.tcl \
+	$(call content_stamp,$(BUILD_DIR)/3_pdn.odb flow/place_global.tcl flow/clone_registers.tcl flow/scan_swap.tcl \
 	    flow/scan_stitch.tcl flow/place_checks.tcl constraints/fgu_func.sdc $(COMMON))
 
 $(STAMPS)/place.sha: $(BUILD_DIR)/4_1_place_gp.odb FORCE
@@ -98,3 +98,8 @@ ci: test global_place early check-floorplan check-floorplan-bad
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ============================================================================
+# Project checks of the built design
+# ============================================================================
+include scripts/checks.mk

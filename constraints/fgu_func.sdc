@@ -18,7 +18,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ============================================================================
 # Drivers and loads
 # ============================================================================
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+
+# The timing models for integration are written without a driver on the
+# clock ports, because the model would count it into every arc.
+if {!([info exists ::timing_views] && $::timing_views)} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+}
 
 set_load 5  [all_outputs]
 set_load 10 [get_ports lsu_*]
@@ -80,9 +86,9 @@ set_output_delay {*}$ring_edge -min 0    $ring_outputs
 # ============================================================================
 # Scan ports
 # ============================================================================
-# The chains stay timed in functional mode because the scan inputs of the
-# flops have unconditional checks. Chain 7 ends on ring clock flops.
-set scan_inputs [get_ports scan_in*]
+# Sign-off wants a delay on every port in every mode. Chain 7 ends on ring
+# clock flops, so its output is timed on the ring clock.
+set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core_edge -max 530 $scan_inputs
 set_input_delay {*}$core_edge -min 0   $scan_inputs
 

@@ -50,7 +50,7 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
 
-set scan_inputs [get_ports scan_in*]
+set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core_edge -max 4000 $scan_inputs
 set_input_delay {*}$core_edge -min 0    $scan_inputs
 

@@ -30,5 +30,13 @@ proc read_stage {odb corners} {
     if {[regexp {WARNING STA-\d+} $messages]} {
         error "$flow_sdc: warnings while reading"
     }
+
+    # Scan enable changes only between shift and capture. The flow leaves it
+    # free, so that it is buffered and the shift paths are repaired too, and
+    # gives its paths eight core cycles, about one shift period. Sign-off
+    # holds it constant in each mode.
+    unset_case_analysis [get_ports scan_en]
+    set_multicycle_path 8 -setup -from [get_ports scan_en]
+    set_multicycle_path 7 -hold -from [get_ports scan_en]
     set_dont_use $dont_use_cells
 }

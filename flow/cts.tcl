@@ -8,17 +8,19 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ============================================================================
-# Clock gates in SLVT
+# Scan enable tree
 # ============================================================================
-set gate_count 0
-foreach inst [$block getInsts] {
-    set master_name [[$inst getMaster] getName]
-    if {[regexp {^(ICGx\d+)_ASAP7_75t_[RL]$} $master_name -> gate]} {
-        $inst swapMaster [[ord::get_db] findMaster ${gate}_ASAP7_75t_SL]
-        incr gate_count
-    }
+# A placement repaired with scan_en held by case analysis leaves it as one
+# net on the port, which gets its buffer and tree here.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+if {[llength [$scan_enable_net getITerms]] > 1} {
+    unset_case_analysis [get_ports scan_en]
+    insert_buffer -buffer_cell [lindex $port_buffer 0] -net scan_en -buffer_name scan_en_port_buffer \
+        -net_name scan_en_buffered
+    estimate_parasitics -placement
+    repair_design
+    detailed_placement
 }
-puts "clock gates moved to SLVT: $gate_count"
 
 # ============================================================================
 # Register file gates off the tree
@@ -46,6 +48,22 @@ foreach gate $macro_gates {
 puts "register file gates taken off the tree: [llength $macro_gates]"
 
 # ============================================================================
+# Clock gates in SLVT
+# ============================================================================
+# A macro clock pin loads its gate with 25 fF and no buffer follows, so the
+# macro gates take the x4 drive. The pipe gates each drive one tree root.
+set gate_count 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set drive [expr {$inst in $macro_gates ? "ICGx4" : "ICGx2"}]
+    $inst swapMaster [[ord::get_db] findMaster ${drive}_ASAP7_75t_SL]
+    incr gate_count
+}
+puts "clock gates moved to SLVT: $gate_count"
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 # Clock wires are estimated on M5, where they are routed, in place of the
@@ -67,7 +85,8 @@ check_placement
 # Propagated clocks
 # ============================================================================
 # The port budgets count from the mean clock arrival, which exists only now,
-# so the SDC is read again before the taps and any timing repair.
+# so the SDC is read again before the taps and any timing repair. It holds
+# scan_en at 0 again, as the later stages do.
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 estimate_parasitics -placement

@@ -5,6 +5,10 @@ source flow/common.tcl
 
 set ::clock_tree_built 1
 read_stage $build_dir/6_route.odb {SS FF}
+
+# Timing repair runs with scan_en held at 0, as sign-off holds it in each
+# mode. Left free, it starts clk paths to the SE pins of the ring clock flops.
+set_case_analysis 0 [get_ports scan_en]
 set block [ord::get_db_block]
 
 # ============================================================================
@@ -77,6 +81,9 @@ set pins_before [net_pins]
 # ============================================================================
 # Repair
 # ============================================================================
+set eco_hold_margin 2
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
@@ -97,8 +104,7 @@ dict for {name terms} [net_pins] {
 puts "ECO: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/7_congestion.rpt
 
-detailed_route -output_drc $build_dir/7_route_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build_dir/7_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # ============================================================================
 # After

@@ -10,8 +10,13 @@ set block [ord::get_db_block]
 # Filler
 # ============================================================================
 # Plain fillers only, because decap cells added after routing can break the
-# spacing to signal wires. The taps stay where the floorplan put them.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# spacing to signal wires. Each flavour needs its own, since a gap takes the
+# implant of its neighbours. The taps stay where the floorplan put them.
+set fillers {}
+foreach flavour {R L SL} {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 check_placement
 
 # ============================================================================

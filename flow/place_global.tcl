@@ -16,10 +16,17 @@ source flow/scan_swap.tcl
 # ============================================================================
 # Global placement
 # ============================================================================
+# The congestion estimate uses the router's layers and adjustment.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
 global_placement -timing_driven -routability_driven -density $place_density
+
+# ============================================================================
+# Register clones
+# ============================================================================
+# Cloned before stitching, so the copies join the chains like any flop.
+source flow/clone_registers.tcl
 
 # ============================================================================
 # Scan chains

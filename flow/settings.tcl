@@ -44,3 +44,4 @@ set scan_chain_count    8
 # ============================================================================
 set min_routing_layer   M2
 set max_routing_layer   M7
+set routing_adjustment  0.1

@@ -40,6 +40,111 @@ stage  = "layout"
 reason = "chains are stitched by location after global placement"
 
 # ============================================================================
+# Port budgets outside the limits
+# ============================================================================
+# The limits budget the interfaces in functional mode. Every port keeps its
+# delay and driver in both modes, so the scan ports, the interfaces in shift
+# mode and the clock and reset pins get entries here.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "pick_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.530]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "cmpl_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.530]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "lsu_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "ring_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name   = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "ring_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "ring_rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_ring"]
+reason = "lockup latch between the core clock and ring clock flops of scan chain 7"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+reason = "each reset clears its own two-flop synchronizer asynchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.ring_ctrl", "u_ring.ring_evsel", "u_ring.ring_cnten"]
+reason = "each configuration bit passes its own two-flop synchronizer into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_counters.snapshot_timer"]
+reason = "the snapshot toggle, bit 6 of the free-running count, passes a two-flop synchronizer into ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_counters.snapshot_count"]
+reason = "the ring copies the snapshot only when the synchronized toggle changes, two ring cycles after the load"
+
+# ============================================================================
 # Power
 # ============================================================================
 [power]

@@ -1,22 +1,27 @@
 # ============================================================================
-# route.tcl   Global route, repair, detailed route and antennas
+# global_route.tcl   Global route and repair on its parasitics
 # ============================================================================
 source flow/common.tcl
 
 set ::clock_tree_built 1
 read_stage $build_dir/5_cts.odb {SS FF}
+
+# Timing repair runs with scan_en held at 0, as sign-off holds it in each
+# mode. Left free, it starts clk paths to the SE pins of the ring clock flops.
+set_case_analysis 0 [get_ports scan_en]
+
 set_wire_rc -clock -layer M5
 
 # ============================================================================
 # Global route
 # ============================================================================
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+# Clock nets stay on M5 and M6. The overflow sits in one gcell row under the
+# channel mouths of the macro row, and at 0.25 on every layer it did not
+# clear. At 0.1 it cleared with the whole block at 33% usage.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-M6
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.1
 
-pin_access
-global_route -congestion_report_file $build_dir/6_congestion.rpt -congestion_iterations 50 -verbose
+global_route -congestion_report_file $build_dir/6_congestion.rpt -verbose
 
 # ============================================================================
 # Repair on global route parasitics
@@ -29,12 +34,21 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/6_congestion_repair.rpt
 
+# Legalizing the hold buffers in the multiplier band costs the x3 product
+# paths up to 100 ps, so a second setup round follows on the legal placement.
+set route_hold_margin 5
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin 0
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/6_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $build_dir/6_congestion_hold.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/6_congestion_setup.rpt
 check_placement
 
 # ============================================================================
@@ -43,7 +57,7 @@ check_placement
 # Detailed routing takes most of the run, so it starts only on a global route
 # without overflow and with setup nearly met.
 estimate_parasitics -global_routing
-set report $build_dir/6_route.rpt
+set report $build_dir/6_1_grt.rpt
 report_checks -scenes SS -path_delay max -group_path_count 10 -format end > $report
 report_checks -scenes FF -path_delay min -group_path_count 10 -format end >> $report
 report_checks -scenes SS -path_delay max -fields {fanout capacitance slew} >> $report
@@ -58,27 +72,9 @@ puts $handle [format "%-32s %10.1f ps" "global route hold slack" $global_hold]
 close $handle
 write_db $build_dir/6_1_grt.odb
 
+# Detailed routing has given 20 to 45 ps back on this kit, so -50 ps passes.
+set route_setup_floor -50.0
 if {$global_setup < $route_setup_floor} {
     error [format "setup slack %.1f ps at global route is below %.1f ps, detailed route not started" \
         $global_setup $route_setup_floor]
 }
-
-# ============================================================================
-# Detailed route
-# ============================================================================
-detailed_route -output_drc $build_dir/6_route_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1
-
-# ============================================================================
-# Antennas
-# ============================================================================
-# The kit's technology LEF carries no antenna rules, so this normally finds
-# nothing. A repair is routed again.
-if {[check_antennas -report_file $build_dir/6_antenna.rpt]} {
-    repair_antennas
-    detailed_route -output_drc $build_dir/6_route_drc.rpt -bottom_routing_layer $min_routing_layer \
-        -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1
-    check_antennas -report_file $build_dir/6_antenna.rpt
-}
-
-write_db $build_dir/6_route.odb

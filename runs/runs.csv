@@ -1,0 +1,16 @@
+run,stage,parasitics,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,record
+trial-cts-1,cts,placement,-30.2,-125.3,4.8,,,4782.8,37772,clock_tree_gates.rst
+trial-grt-1,global route,global route,,,,not cleared,,,,global_route_congestion.rst
+trial-grt-2,global route,global route,-82.7,-981.9,4.8,0,,,,global_route_congestion.rst
+main-1,placement,placement,-10.9,-20.1,,,,,36089,
+main-1,cts,placement,-5.8,-5.8,4.9,,,4784.4,37494,clock_tree_gates.rst
+main-1,global route,global route,-25.8,-73.4,2.5,0,,,,route_scan_enable.rst
+synth-1,synthesis,none,,,,,,4235.0,34878,synth_units.rst
+trial-gpl-1,global placement,none,,,,diverged,,,,global_place_guides.rst
+place-1,placement,placement,-10.1,-23.4,,,,,36278,place_repair_rounds.rst
+place-2,placement,placement,10.1,0.0,,,,4688.5,36299,place_repair_rounds.rst
+early-1,global placement,none,,,,,,,,early_constraints.rst
+gates-1,global placement,none,,,,,,,,ci_gates.rst
+trial-grt-0,global route,global route,,,,1152,,,36089,congestion_trial.rst
+place-3,placement,placement,-915.5,-920708.3,,,,4797.5,37076,scan_enable.rst
+main-2,placement,placement,12.1,0.0,,,,4803.5,37113,scan_enable.rst
