@@ -104,7 +104,10 @@ dict for {name terms} [net_pins] {
 puts "ECO: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/7_congestion.rpt
 
-detailed_route -output_drc $build_dir/7_route_drc.rpt -droute_end_iter 64 -verbose 1
+# The routed block can carry a few markers that the router has stopped
+# clearing, and each later iteration costs about 1.5 minutes, so the ECO
+# route ends at iteration 20.
+detailed_route -output_drc $build_dir/7_route_drc.rpt -droute_end_iter 20 -verbose 1
 
 # ============================================================================
 # After

@@ -21,13 +21,16 @@ check_placement
 # ============================================================================
 # Setup repair at SS
 # ============================================================================
-# Legalizing the first round's buffers and resized cells costs a few ps, so
-# a second round works on the legal placement.
-foreach round {1 2} {
-    estimate_parasitics -placement
-    repair_timing -setup -setup_margin $setup_margin
-    detailed_placement
-}
+# Legalizing the buffers of a full round can move a cell by 30 um and undo
+# the repair. The second round only swaps thresholds, sizes up and swaps
+# pins, which legalization leaves where they are.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup,swap"
+detailed_placement
 check_placement
 
 # ============================================================================

@@ -41,23 +41,26 @@ to M5 at the macro edge.
 4. Fix
 ------
 
-None yet. The floorplan keeps its row, and the fix belongs with global
-routing, where the candidates are wider gaps between the copies, a keep-out
-band below the row for horizontal tracks, and the multiplier's operand copies
-inside its own guide.
+The floorplan keeps its row. The global route stage clears the overflow with
+an adjustment of 0.1 on every layer, and placement now reads the same layers
+and adjustment, so that both see the same capacity. The estimate then read
+1.23 with 2.95% of the tiles overflowed, which the placer cannot lower
+either, because the hot spots follow from the multiplier's pins at the top
+of its band.
 
 5. Before and after
 -------------------
 
-The congestion estimate changed with the layer setting alone.
+The congestion estimate changed with the layer setting, and little with the
+adjustment.
 
-================================  ================  ==============
-Figure                            Default layers    M2 to M7, 0.25
-================================  ================  ==============
-weighted congestion (placement)   0.93              1.26
-overflowed tiles (placement)      not reported      4.2 %
-global route overflow             not run           1152
-================================  ================  ==============
+================================  ==============  ==============  ==============
+Figure                            Default layers  M2 to M7, 0.25  M2 to M7, 0.1
+================================  ==============  ==============  ==============
+weighted congestion (placement)   0.93            1.26            1.23
+overflowed tiles (placement)      not reported    4.2 %           2.95 %
+global route overflow             not run         1152            not run
+================================  ==============  ==============  ==============
 
 6. Not checked
 --------------

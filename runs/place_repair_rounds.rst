@@ -31,31 +31,37 @@ and the product adder's paths, which had the least margin, lost up to 30 ps.
 4. Fix
 ------
 
-Setup repair and legalization now run twice. The second round starts from a
-legal placement and only has the few endpoints that legalization broke.
+A second full round of setup repair and legalization fixed that run
+(+10.1 ps), but not the next, where the final legalization again moved a
+cell by 28 um and left -17.8 ps on the same product register. The second
+round now only swaps thresholds, sizes up and swaps pins. On that database it
+ended at +20.5 ps, and legalization moved nothing::
+
+   [INFO RSZ-0100] Repair move sequence: VTSwapSpeed SizeUpMove SwapPinsMove
+   final |  0 |  8 |  0 |  0 |  3 | +0.0% | 20.530 | 0.0 | 0.0 | 0 | u_bypass.opb_r_fa\[28\]_reg/D
+   max displacement            0.0 u
 
 5. Before and after
 -------------------
 
-The two runs ended as follows at SS.
+The runs ended as follows at SS.
 
-=========================  ===========  ===========
-Figure                     One round    Two rounds
-=========================  ===========  ===========
-WNS before repair          -304.3 ps    -281.7 ps
-endpoints before repair    469          505
-WNS after legalization     -10.1 ps     +10.1 ps
-TNS after legalization     -23.4 ps     0.0 ps
-SLVT share                 1.0 %        1.1 %
-cells                      36,278       36,299
-=========================  ===========  ===========
+=========================  =========  ==========  ===========  =============
+Figure                     One round  Two rounds  Two rounds   Sizing round
+=========================  =========  ==========  ===========  =============
+WNS before repair          -304.3 ps  -281.7 ps   -240.6 ps    -240.6 ps
+endpoints before repair    469        505         447          447
+WNS after legalization     -10.1 ps   +10.1 ps    -17.8 ps     +20.5 ps
+TNS after legalization     -23.4 ps   0.0 ps      -36.5 ps     0.0 ps
+=========================  =========  ==========  ===========  =============
 
-The second run also had newer RTL of the adder, so the figures before repair
-differ. In its second round, repair found four endpoints below zero, the
-worst at -8.8 ps, and fixed them with two buffers and two resized cells.
+The runs had newer RTL and floorplan settings from left to right, so the
+figures before repair differ. The last column is the sizing round run on the
+database of the third. The flow with one full round and the sizing round
+then gave the same +20.5 ps on 36,963 cells, with 0.6% of them SLVT.
 
 6. Not checked
 --------------
 
 Hold is not repaired or reported before the clock tree. Routing congestion
-was judged only by the placer's estimate (weighted congestion 0.93).
+at this stage is judged only by the placer's estimate.

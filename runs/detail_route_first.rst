@@ -1,0 +1,61 @@
+First detailed route
+====================
+
+1. Run
+------
+
+The main run's global route (overflow 0, setup -25.8 ps and hold +2.5 ps at
+global route) went to detailed routing on 8 threads with an end iteration
+of 64. The first stage script called ``detailed_route`` with
+``-bottom_routing_layer``, which this OpenROAD refuses::
+
+   [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+The stage was split in two, ``global_route.tcl`` writing ``6_1_grt.odb`` and
+``detail_route.tcl`` reading it, so that the router restarts from the
+global route and not from the tree.
+
+2. Tool lines
+-------------
+
+The violation count after each iteration fell as follows::
+
+   iteration    0      1     2     3     4    5    6    7    8    9   10  11  12  13  14  15
+   violations   19671  6410  5998  1685  1074 487  411  342  204  128  44  14  14  6   6   6
+
+Pin access took 3.5 minutes, and iterations 0 to 2 about 11 minutes each.
+
+3. Diagnosis
+------------
+
+The count stopped at 6 from iteration 13 on. Each later iteration takes
+about 1.5 minutes, so the 64 iterations of the setting end about 75 minutes
+after the count stopped falling.
+
+4. Fix
+------
+
+None in this run. The places of the last markers are written to
+``6_route_drc.rpt`` only when the router ends, so whether they lie at the
+channel mouths of the macro row, where global routing was congested, is
+not known yet.
+
+5. Before and after
+-------------------
+
+The figures of the main run so far are these.
+
+=======================  ==============
+Figure                   Main run
+=======================  ==============
+global route overflow    0
+setup slack (global)     -25.8 ps
+hold slack (global)      2.5 ps
+router violations        6 at iteration 15
+=======================  ==============
+
+6. Not checked
+--------------
+
+Slack with extracted parasitics, the ECO, the GDS and sign-off wait for the
+router to end.
