@@ -26,7 +26,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Register clones
 # ============================================================================
 # Cloned before stitching, so the copies join the chains like any flop.
-source flow/clone_registers.tcl
+if {$clone_registers} {
+    source flow/clone_registers.tcl
+}
 
 # ============================================================================
 # Scan chains

@@ -39,6 +39,10 @@ set place_density       0.62
 set setup_margin        20
 set scan_chain_count    8
 
+# Register cloning is held off: with the copies in, global routing had not
+# cleared its overflow after 22 extra iterations (runs/register_clones.rst).
+set clone_registers     0
+
 # ============================================================================
 # Routing
 # ============================================================================

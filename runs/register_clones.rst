@@ -153,3 +153,24 @@ after repair is not known. The D nets of the cloned registers now drive every
 copy (49 for ``opcode_r_fm[0]``) without buffers until repair. Hold, the
 clock tree with the extra flops behind the FM and FA clock gates, routing
 and a scan shift simulation of the new chains were not run.
+
+8. Run through the flow
+-----------------------
+
+The step was then run inside the flow (``make place`` into a build folder of
+its own, then the clock tree and global routing stages). Placement repair
+ended at WNS -17.8 ps and TNS -36.5 ps on 36,965 cells, and the clock tree
+stage at -33.2 ps, with the worst paths in the multiplier's X3 stage
+(``fm_x4_fraction_up``). Global routing did not clear its overflow::
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 22/50
+
+The run was stopped there, 17 minutes into global routing, while the same
+stage without clones finished with no overflow. The copies sit at the
+centroids of their load groups, most of them in the multiplier band below the
+macro row, which is where global routing was already short of tracks. The step
+stays in the flow behind ``clone_registers`` in flow/settings.tcl and is held
+off (0) until the macro row's channels are widened. The operand registers that
+the RTL keeps once per pipe are the only clones of the routed block, and the
+clone list reports them.
