@@ -12,14 +12,16 @@ YOSYS    := yosys
 OPENROAD := openroad -no_init -exit
 SIGNOFF  := signoff
 CORES    := 8
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+VIEWS    := $(BUILD_DIR)/views
 
 RTL    := $(sort $(wildcard rtl/*.v))
 COMMON := flow/common.tcl flow/platform.tcl flow/settings.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all test synth floorplan pdn global_place place early check-floorplan check-floorplan-bad ci clean FORCE
+.PHONY: all test synth floorplan pdn global_place place early check-floorplan check-floorplan-bad ci clean FORCE cts global_route route eco final views signoff
 
-all: place
+all: final views
 
 # ============================================================================
 # Content stamps
@@ -48,6 +50,24 @@ $(STAMPS)/global_place.sha: $(BUILD_DIR)/3_pdn.odb FORCE
 $(STAMPS)/place.sha: $(BUILD_DIR)/4_1_place_gp.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/4_1_place_gp.odb flow/place_repair.tcl constraints/fgu_func.sdc $(COMMON))
 
+$(STAMPS)/cts.sha: $(BUILD_DIR)/4_place.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/4_place.odb flow/cts.tcl constraints/fgu_func.sdc $(COMMON))
+
+$(STAMPS)/global_route.sha: $(BUILD_DIR)/5_cts.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/5_cts.odb flow/global_route.tcl constraints/fgu_func.sdc $(COMMON))
+
+$(STAMPS)/route.sha: $(BUILD_DIR)/6_1_grt.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/6_1_grt.odb flow/detail_route.tcl $(COMMON))
+
+$(STAMPS)/eco.sha: $(BUILD_DIR)/6_route.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/6_route.odb flow/extract.tcl flow/eco.tcl constraints/fgu_func.sdc $(COMMON))
+
+$(STAMPS)/final.sha: $(BUILD_DIR)/7_eco.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/7_eco.odb flow/final.tcl $(COMMON))
+
+$(STAMPS)/views.sha: $(BUILD_DIR)/final.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/final.odb flow/extract.tcl flow/views.tcl constraints/fgu_func.sdc $(COMMON))
+
 # ============================================================================
 # Stages
 # ============================================================================
@@ -56,6 +76,12 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 global_place: $(BUILD_DIR)/4_1_place_gp.odb
 place: $(BUILD_DIR)/4_place.odb
+cts: $(BUILD_DIR)/5_cts.odb
+global_route: $(BUILD_DIR)/6_1_grt.odb
+route: $(BUILD_DIR)/6_route.odb
+eco: $(BUILD_DIR)/7_eco.odb
+final: $(BUILD_DIR)/final.gds runs/fgu_layout.png
+views: $(VIEWS)/fgu.lef
 
 # Each stage logs to its own file, whose tail is shown when the stage fails.
 define logged
@@ -78,11 +104,74 @@ $(BUILD_DIR)/4_1_place_gp.odb: $(STAMPS)/global_place.sha
 $(BUILD_DIR)/4_place.odb: $(STAMPS)/place.sha
 	$(call logged,$(OPENROAD) flow/place_repair.tcl,4_place)
 
+$(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.sha
+	$(call logged,$(OPENROAD) flow/cts.tcl,5_cts)
+
+# Global routing stops the stage when setup is far from met, so that no
+# detailed route is spent on it.
+$(BUILD_DIR)/6_1_grt.odb: $(STAMPS)/global_route.sha
+	$(call logged,$(OPENROAD) flow/global_route.tcl,6_1_grt)
+
+$(BUILD_DIR)/6_route.odb: $(STAMPS)/route.sha
+	$(call logged,$(OPENROAD) flow/detail_route.tcl,6_2_route)
+
+# Extraction runs in a session of its own, because it drops the router's
+# patches from the database that it reads.
+$(BUILD_DIR)/7_eco.odb: $(STAMPS)/eco.sha
+	$(call logged,EXTRACT_DB=$(BUILD_DIR)/6_route.odb EXTRACT_SPEF=$(BUILD_DIR)/6_route.spef $(OPENROAD) flow/extract.tcl,7_extract)
+	$(call logged,$(OPENROAD) flow/eco.tcl,7_eco)
+
+$(BUILD_DIR)/final.odb: $(STAMPS)/final.sha
+	$(call logged,$(OPENROAD) flow/final.tcl,8_final)
+
+# ============================================================================
+# Stream and picture
+# ============================================================================
+# The register file macro has no layout in the kit and stays a black box.
+KLAYOUT     := klayout -zz
+LAYOUT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM)/lef/fakeregfile_64x64.lef
+LAYOUT_GDS  := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	    --output $(BUILD_DIR)/fgu.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(BUILD_DIR)
+	$(call logged,GDS_ALLOW_EMPTY=fakeregfile_64x64 $(KLAYOUT) -rd design_name=fgu -rd in_def=$(BUILD_DIR)/final.def \
+	    -rd in_files="$(LAYOUT_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD_DIR)/fgu.lyt \
+	    -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py,8_gds)
+
+runs/fgu_layout.png: $(BUILD_DIR)/final.gds flow/layout_picture.py
+	$(call logged,$(KLAYOUT) -rd gds=$< -rd lyp=$(PLATFORM)/KLayout/asap7.lyp -rd png=$@ -r flow/layout_picture.py,8_picture)
+
+# ============================================================================
+# Views
+# ============================================================================
+# Each timing model is written in a session with its corner alone.
+$(VIEWS)/fgu.lef: $(STAMPS)/views.sha
+	@mkdir -p $(VIEWS)
+	$(call logged,EXTRACT_DB=$(BUILD_DIR)/final.odb EXTRACT_SPEF=$(BUILD_DIR)/final.spef $(OPENROAD) flow/extract.tcl,9_extract)
+	$(call logged,VIEW_KIND=abstract $(OPENROAD) flow/views.tcl,9_views_abstract)
+	$(call logged,VIEW_KIND=SS $(OPENROAD) flow/views.tcl,9_views_ss)
+	$(call logged,VIEW_KIND=FF $(OPENROAD) flow/views.tcl,9_views_ff)
+	cp $(BUILD_DIR)/final.v $(VIEWS)/fgu.v
+	cp $(BUILD_DIR)/final.spef $(VIEWS)/fgu.spef
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Every check runs even when an earlier one fails, and the target fails if
+# any did.
+signoff: final views
+	status=0; \
+	$(SIGNOFF) run signoff/fgu.toml -j $(CORES) --out build/signoff-full -v || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
 # ============================================================================
 # Checks
 # ============================================================================
 test:
-	$(SIGNOFF) run signoff/fgu.toml -j $(CORES) --only lock,design,bench
+	$(SIGNOFF) run signoff/fgu.toml -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff-test
 
 early: $(BUILD_DIR)/4_1_place_gp.odb
 	$(SIGNOFF) run signoff/fgu.toml -j $(CORES) --early $< --out build/signoff-early

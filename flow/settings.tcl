@@ -49,3 +49,10 @@ set clone_registers     0
 set min_routing_layer   M2
 set max_routing_layer   M7
 set routing_adjustment  0.1
+
+# Detailed routing runs alone on the machine, so it takes 14 threads. A
+# single stubborn marker kept the router busy from iteration 17 to 64 (about
+# 50 minutes), so the run stops at 24 and the ECO stage's route takes the rest.
+set route_threads       14
+set route_iterations    24
+

@@ -20,17 +20,17 @@ global route and not from the tree.
 
 The violation count after each iteration fell as follows::
 
-   iteration    0      1     2     3     4    5    6    7    8    9   10  11  12  13  14  15
-   violations   19671  6410  5998  1685  1074 487  411  342  204  128  44  14  14  6   6   6
+   iteration    0      1     2     3     4    5    6    7    8    9   10  11  13  16  28
+   violations   19671  6410  5998  1685  1074 487  411  342  204  128  44  14  6   1   1
 
 Pin access took 3.5 minutes, and iterations 0 to 2 about 11 minutes each.
 
 3. Diagnosis
 ------------
 
-The count stopped at 6 from iteration 13 on. Each later iteration takes
-about 1.5 minutes, so the 64 iterations of the setting end about 75 minutes
-after the count stopped falling.
+The count fell to 6 at iteration 13 and to 1 at iteration 16, and then held.
+Each later iteration takes about a minute, so the 64 iterations of the
+setting end about 50 minutes after the count stopped falling.
 
 4. Fix
 ------
@@ -51,7 +51,7 @@ Figure                   Main run
 global route overflow    0
 setup slack (global)     -25.8 ps
 hold slack (global)      2.5 ps
-router violations        6 at iteration 15
+router violations        1 from iteration 16
 =======================  ==============
 
 6. Not checked
