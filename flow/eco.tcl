@@ -46,7 +46,17 @@ set before [violations]
 file delete $build_dir/7_eco.rpt
 report_state "before ECO" $before
 
-set failing [expr {[dict get $before setup_ps] < 0 || [dict get $before hold_ps] < 0 ||
+# Markers that the main route left open count as a failure too, so that the
+# ECO route gets another try at them.
+set markers 0
+if {[file exists $build_dir/6_route_drc.rpt]} {
+    set handle [open $build_dir/6_route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+dict set before route_markers $markers
+
+set failing [expr {[dict get $before setup_ps] < 0 || [dict get $before hold_ps] < 0 || $markers > 0 ||
                    [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
 if {!$failing} {
     puts "ECO: nothing fails with extracted parasitics, database unchanged"
@@ -107,6 +117,7 @@ global_route -end_incremental -congestion_report_file $build_dir/7_congestion.rp
 # The routed block can carry a few markers that the router has stopped
 # clearing, and each later iteration costs about 1.5 minutes, so the ECO
 # route ends at iteration 20.
+set_thread_count $route_threads
 detailed_route -output_drc $build_dir/7_route_drc.rpt -droute_end_iter 20 -verbose 1
 
 # ============================================================================
