@@ -114,11 +114,11 @@ dict for {name terms} [net_pins] {
 puts "ECO: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/7_congestion.rpt
 
-# The routed block can carry a few markers that the router has stopped
-# clearing, and each later iteration costs about 1.5 minutes, so the ECO
-# route ends at iteration 20.
+# The routed block can carry a marker that the router has stopped clearing,
+# and each later iteration costs over a minute, so the ECO route ends early
+# once the rerouted nets are clean.
 set_thread_count $route_threads
-detailed_route -output_drc $build_dir/7_route_drc.rpt -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $build_dir/7_route_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
 
 # ============================================================================
 # After
