@@ -20,6 +20,8 @@ set block [ord::get_db_block]
 read_spef -corner SS $build_dir/6_route.spef
 read_spef -corner FF $build_dir/6_route.spef
 
+# The fanout count is left out: with no fanout limit set, this OpenSTA
+# crashes in CheckFanouts::check on a routed database.
 proc violations {} {
     set setup [sta::time_sta_ui [sta::worst_slack_scene SS max]]
     set hold  [expr {min([sta::time_sta_ui [sta::worst_slack_scene SS min]], \
@@ -29,8 +31,7 @@ proc violations {} {
         tns_ps          [sta::time_sta_ui [sta::total_negative_slack_scene_cmd SS max]] \
         hold_ps         $hold \
         slew            [sta::max_slew_violation_count] \
-        capacitance     [sta::max_capacitance_violation_count] \
-        fanout          [sta::max_fanout_violation_count]]
+        capacitance     [sta::max_capacitance_violation_count]]
 }
 
 proc report_state {title state} {
@@ -57,7 +58,7 @@ if {[file exists $build_dir/6_route_drc.rpt]} {
 dict set before route_markers $markers
 
 set failing [expr {[dict get $before setup_ps] < 0 || [dict get $before hold_ps] < 0 || $markers > 0 ||
-                   [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
+                   [dict get $before slew] + [dict get $before capacitance] > 0}]
 if {!$failing} {
     puts "ECO: nothing fails with extracted parasitics, database unchanged"
     file copy -force $build_dir/6_route.odb $build_dir/7_eco.odb
@@ -114,9 +115,9 @@ dict for {name terms} [net_pins] {
 puts "ECO: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/7_congestion.rpt
 
-# The routed block can carry a marker that the router has stopped clearing,
-# and each later iteration costs over a minute, so the ECO route ends early
-# once the rerouted nets are clean.
+# The ECO route starts with about 11,000 markers where the rerouted nets
+# meet the old wires, and clears them much as the first route did. It ends
+# at iteration 20 so that a stubborn last marker does not hold it.
 set_thread_count $route_threads
 detailed_route -output_drc $build_dir/7_route_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
 

@@ -55,4 +55,4 @@ set routing_adjustment  0.1
 # 50 minutes), so the run stops at 24 and the ECO stage's route takes the rest.
 set route_threads       14
 set route_iterations    24
-set eco_route_iterations 8
+set eco_route_iterations 20

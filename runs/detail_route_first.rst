@@ -54,8 +54,18 @@ hold slack (global)      2.5 ps
 router violations        1 from iteration 16
 =======================  ==============
 
-6. Not checked
---------------
+6. Restart
+----------
 
-Slack with extracted parasitics, the ECO, the GDS and sign-off wait for the
-router to end.
+The router process ended with the session that had started it, at iteration
+32 and still at one marker, so ``6_route.odb`` was never written. Detailed
+routing was started again from the same ``6_1_grt.odb`` on 14 threads with
+the end iteration at 24 (``route_iterations``), since the count had stopped
+falling at iteration 16. The second run took the same course::
+
+   iteration    0      1     2     3     ...  13   16  21
+   violations   19671  6410  5998  1685  ...  14   1   1
+
+Pin access and iterations 0 to 2 took about 24 minutes on 14 threads,
+against about 37 on 8. The one marker left is for the ECO stage's route, which ends at
+iteration 8 (``eco_route_iterations``).
