@@ -14,6 +14,7 @@ gates-1,global placement,none,,,,,,,,ci_gates.rst
 trial-grt-0,global route,global route,,,,1152,,,36089,congestion_trial.rst
 place-3,placement,placement,-915.5,-920708.3,,,,4797.5,37076,scan_enable.rst
 main-2,placement,placement,12.1,0.0,,,,4803.5,37113,scan_enable.rst
-main-1,detailed route,,,,,0,1 from iteration 16 (running),,,detail_route_first.rst
 place-4,placement,placement,-17.8,-36.5,,,,4816.5,36965,place_repair_rounds.rst
 main-3,placement,placement,20.5,0.0,,,,4816.5,36963,place_repair_rounds.rst
+main-1,detailed route,extracted,-67.5,-2899.0,-9.7,0,1 (iteration 24),4817.9,37889,detail_route_first.rst
+main-1,eco,estimated after repair,0.1,,2.1,,not routed (stopped at iteration 3),,,eco_first.rst
