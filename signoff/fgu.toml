@@ -131,17 +131,18 @@ reason = "each reset clears its own two-flop synchronizer asynchronously"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.ring_ctrl", "u_ring.ring_evsel", "u_ring.ring_cnten"]
+from   = ["u_ring.ring_ctrl[*]_reg", "u_ring.ring_evsel[*]_reg", "u_ring.ring_cnten[*]_reg"]
 reason = "each configuration bit passes its own two-flop synchronizer into clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_counters.snapshot_timer"]
+from   = ["u_counters.snapshot_timer[6]_reg"]
 reason = "the snapshot toggle, bit 6 of the free-running count, passes a two-flop synchronizer into ring_clk"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_counters.snapshot_count"]
+from   = ["u_counters.snapshot_count[*]_reg"]
+to     = ["u_ring.ring_snapshot[*]_reg"]
 reason = "the ring copies the snapshot only when the synchronized toggle changes, two ring cycles after the load"
 
 # ============================================================================

@@ -1,0 +1,18 @@
+name,figure,value
+fgu,bench_issue_to_completion_cycles,8
+fgu,bench_ops_per_kcycle,1000
+fgu,bench_steady_from_ns,209
+fgu,bench_steady_to_ns,5147
+fgu,cell_area_um2,4817.87
+fgu,core_area_um2,10445.2
+fgu,die_area_um2,11371.5
+fgu,excepted_endpoints,894
+fgu,exceptions,20
+fgu,hold_slack_ns,-0.009688
+fgu,max_delays_ns,1.176
+fgu,period_ns,1.176
+fgu,power_mw,27.9765
+fgu,setup_slack_ns,-0.067452
+fgu,synth_cells,34872
+fgu,timed_endpoints,14354
+fgu,wire_length_um,332793

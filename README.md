@@ -14,36 +14,47 @@ hardened flat in ASAP7 for 1.176 ns (850 MHz) at SS, 0.63 V, 100 C.
 
 ## Status
 
-The block is **not signed off**. One full-size run (main-1) has been placed,
-clock-tree synthesized, routed and taken through the ECO stage; the whole
-sign-off run on it is recorded in runs/signoff.csv, and each miss stands in
-signoff/pending with its figure. RTL freeze is not declared, because the
-sign-off run's findings may still call for RTL changes (the multiplier's X2
-stage is the worst path of the routed block).
+The block is **not signed off**. The whole sign-off run on run main-1
+(routed, filled and streamed, without the ECO's changes) ended in SIGNOFF FAIL
+with 23 checks passed and five failed: setup at SS (-67.5 ps), hold at FF
+(-9.7 ps), slew (102 pins), one M3 short that fails routing and LVS, and the
+crossing entries, whose names have since been corrected and pass on their own
+(runs/signoff_main1.rst). Each miss stands in signoff/pending with its figure.
+The ECO stage's repair closes setup and hold by its own estimate, but its
+route was not finished (runs/eco_first.rst).
+
+The RTL is frozen at commit 67b5164, its last change. The sign-off run found
+no functional fault (bench, gate-level runs, equivalence and RTL against the
+netlist all pass), so the open items are physical. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
 Each target of the specification is listed below against the figure that a
-run measured. The runs are named as in runs/runs.csv and runs/signoff.csv.
+run measured. The runs are named as in runs/runs.csv. The sign-off of main-1
+was run at commit 03889f3, and runs/signoff.csv holds its figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.176 ns, setup slack >= 0 | -67.5 ps routed, extracted, before ECO (fm_x2); see runs/signoff.csv after ECO | main-1 route |
-| hold at FF and SS | >= 0 | -9.7 ps before ECO | main-1 route |
-| use latency GA, GM, FA, FM | 1, 3, 3, 4 cycles | 1, 3, 3, 4 (test=bypass passes) | signoff-func, bench |
-| issue to writeback | at most 9 cycles | 8 | signoff-func, bench_issue_to_completion_cycles |
-| throughput, four threads | one operation per cycle | 1000 per 1000 cycles | signoff-func, bench_ops_per_kcycle |
-| clock insertion delay | at most 350 ps to every flop and macro | 340.0 ps (flops 206-340, macros 134-207) | main-1 route, scripts/clock_report.tcl |
+| setup at SS, 0.63 V, 100 C | 1.176 ns, slack >= 0 | -67.5 ps (opcode_r_fm[0] to fm_x2_pp_sum); TT +231.8 ps, FF +320.6 ps | sign-off of main-1 |
+| hold | >= 0 at every corner | -9.7 ps at FF, +17.0 ps at SS | sign-off of main-1 |
+| shift mode | 10 ns, slack >= 0 | setup +897 ps at SS, hold -9.7 ps at FF | sign-off of main-1 |
+| use latency GA, GM, FA, FM | 1, 3, 3, 4 cycles | 1, 3, 3, 4 (test=bypass passes) | sign-off of main-1, bench |
+| issue to writeback | at most 9 cycles | 8 | sign-off of main-1, bench_issue_to_completion_cycles |
+| throughput, four threads | one operation per cycle | 1000 per 1000 cycles | sign-off of main-1, bench_ops_per_kcycle |
+| clock insertion delay | at most 350 ps to every flop and macro | 340.0 ps (flops 206 to 340, macros 134 to 207) | main-1 route, scripts/clock_report.tcl |
 | SLVT share | at most 25% of cells | 3.1% | main-1 route, scripts/clock_report.tcl |
-| starting utilization | 54% | 54.0% at the floorplan, 60.3% after routing | main-1 floorplan, route |
+| starting utilization | 54% | 54.0% at the floorplan, 60.3% placed after routing | main-1 floorplan, sign-off of main-1 |
 | core aspect | about 1.6:1 | 129.4 x 80.7 um (1.60) | main-1 floorplan |
-| signal layers | M1 to M7 | M2 to M7 for routing, M7 top | main-1 route |
-| static IR drop | within 3% per rail | see runs/signoff.csv | sign-off run |
+| signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | sign-off of main-1 |
+| static IR drop | within 3% per rail, 1.5 mW added per macro | 0.83% (5.8 mV) | sign-off of main-1 |
+| power on the workload | | 28.0 mW, 20.2 mW of it in the macros | sign-off of main-1 |
+| DRC and LVS | clean | DRC clean; one M3 short (VDD to net5325) | sign-off of main-1 |
 | scan | eight chains, equal within 2% | 8 chains of 409 and 410 flops | main-1 placement |
-| placed cells | about 48,000 | 37,889 (after routing, fill and taps excluded) | main-1 route |
+| placed cells | about 48,000 | 37,889 | sign-off of main-1 |
 | multiplier rows | 27 (radix-4), 18 accepted | 27 | RTL |
-| RTL coverage | 90% lines and branches | 99.8% lines, 99.7% branches | signoff-mut |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30, 18 of 20 (seed 2: 29 and 20) | signoff-mut |
+| RTL coverage | 90% lines and branches | 99.8% lines, 99.7% branches | sign-off of main-1 |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | sign-off of main-1 |
 
 The placed count stays below the planned 48,000 because the synthesized
 netlist came out at 34,878 cells against the plan's estimate, and no logic is
