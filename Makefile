@@ -19,7 +19,7 @@ RTL    := $(sort $(wildcard rtl/*.v))
 COMMON := flow/common.tcl flow/platform.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all test synth floorplan pdn global_place place early check-floorplan check-floorplan-bad ci clean FORCE cts global_route route eco final views signoff
+.PHONY: all test synth floorplan pdn global_place place early check-floorplan check-floorplan-bad ci clean FORCE cts global_route route eco final views signoff release
 
 all: final views
 
@@ -44,7 +44,7 @@ $(STAMPS)/synth.sha: FORCE
 
 $(STAMPS)/floorplan.sha: $(BUILD_DIR)/1_synth.v FORCE
 	$(call content_stamp,$(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth_units.txt flow/floorplan.tcl $(COMMON),\
-	    core_utilization core_aspect core_margin macro_halo bank_channel tap_distance)
+	    core_width core_height core_margin macro_row_bottom macro_halo bank_channel tap_distance)
 
 $(STAMPS)/pdn.sha: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call content_stamp,$(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl $(COMMON),\
@@ -177,9 +177,13 @@ $(VIEWS)/fgu.lef: $(STAMPS)/views.sha $(BUILD_DIR)/final.gds
 # any did.
 signoff: final views
 	status=0; \
-	$(SIGNOFF) run signoff/fgu.toml -j $(CORES) --out build/signoff-full -v || status=1; \
+	$(SIGNOFF) run signoff/fgu.toml -j $(CORES) --out build/signoff-full --record -v || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# The release bars leave nothing open.
+release: final views
+	$(SIGNOFF) run signoff/fgu.toml -j $(CORES) --out build/signoff-release --release --record -v
 
 # ============================================================================
 # Checks

@@ -560,10 +560,29 @@ flops (estimate) a chain holds about 560.
 11.1 Core and macro row
 -----------------------
 
-The floorplan script sizes the core from the synthesized area A (standard cells
-and macros) at 54% utilization in a 1.6:1 rectangle, long edge north. The core
-height is the square root of A / 0.54 / 1.6 and the width is 1.6 times the
-height, both rounded to whole rows (0.27 um) and sites.
+The outline was fixed at RTL freeze. The core holds the synthesized area A of
+the frozen RTL (standard cells and macros) at 54% utilization in a 1.6:1
+rectangle, long edge north, and the die adds a margin of 2.16 um on each side.
+The settings of the floorplan stage hold the results below, so a later
+synthesis moves neither the die nor the macro row, and the floorplan check
+holds the die to them and to the specification's outline of 11,400 um2.
+
+=================================  ============  ==========================================
+Quantity                           Value         Derivation
+=================================  ============  ==========================================
+Standard-cell area at freeze       4,235.0 um2   synthesis of the frozen RTL
+Macro area                         1,404.5 um2   6 x 8.36 x 28 um
+Core height                        80.73 um      sqrt((4,235.0 + 1,404.5) / 0.54 / 1.6),
+                                                 rounded to 299 rows of 0.27 um
+Core width                         129.384 um    10,443.5 um2 / 80.73 um, rounded to 2,396
+                                                 sites of 0.054 um
+Die                                133.704 x     core plus 2 x 2.16 um
+                                   85.05 um
+Die area                           11,371.5 um2  at most 11,400 um2
+Multiplier area at freeze          1,585.2 um2   FM cells, flops counted as scan flops
+Macro row bottom                   25.92 um      2.16 + 1,585.2 / (0.54 x 129.384) + 2.0
+                                                 halo, rounded to the 2.16 um grid
+=================================  ============  ==========================================
 
 The six macros stand in one row across the middle of the core, because the
 operand registers that they feed are the hub of all four pipes. Each macro is
@@ -572,7 +591,7 @@ two banks face each other across a channel of about 15 um, the west one
 mirrored so that both pin edges face the channel. The channel holds that copy's
 bank select, the first bypass level and room for hold buffers. Copy C stands at
 the east end, nearest the store and load ports, with copies A and B to its
-west. The first estimate gives the following sizes.
+west. The first estimate, made before synthesis, gave the following sizes.
 
 =================================  ===========  =====================================
 Quantity                           Value        Derivation
@@ -610,7 +629,7 @@ North band     FA, GM, GA, issue, completion, ring       2,600       55%
 =============  ========================================  ==========  ====
 
 These are estimates. The band heights, and with them the position of the row,
-are set from each unit's synthesized area. The macros and soft guides for the
+were set from the units' synthesized area at RTL freeze. The macros and soft guides for the
 pipes are placed by script, and the placement of cells is left to the placer.
 The multiplier's guide holds it in the south band during global placement and
 is removed before legalization, so that its repair buffers, hold buffers and
@@ -703,7 +722,12 @@ into three operand registers in the same cycle.
 
 The requirements name three risk paths. The multiplier operand drives every
 Booth row, so the multiplicand register is cloned per group of rows and the
-Booth selects are buffered per row. The late results must reach three operand
+Booth selects are buffered per row. FM's operand registers hold a binary32
+operand already moved to the top of the binary64 layout, with its exponent
+field zero-extended. The move is made in R by the bypass selects, masked with
+the format bit of the opcode, which are registered a cycle early, so X1 starts
+at the Booth recoding and the format bit no longer drives the 104 operand
+multiplexers of X1 (963 loads after synthesis). The late results must reach three operand
 registers in the cycle they appear, so the one-hot selects are registered a
 cycle early, the late result enters the last level, and each pipe has its own
 operand register copy. The SRAM read data crosses the block, so the macros stand

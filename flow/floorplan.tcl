@@ -26,8 +26,8 @@ proc snap {value grid} {
 # ============================================================================
 # Core size
 # ============================================================================
-# The core holds the synthesized cells and the macros at the starting
-# utilization, in a rectangle whose long edge runs east to west.
+# The core and the macro row are fixed at the outline of RTL freeze. The
+# synthesized area is read only for the report.
 set cell_area  0.0
 set macro_area 0.0
 set macros     {}
@@ -41,19 +41,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-foreach lib [[ord::get_db] getLibs] {
-    set found [$lib findSite $site]
-    if {$found ne "NULL"} {
-        set site_master $found
-    }
-}
-set site_width [um [$site_master getWidth]]
-set row_height [um [$site_master getHeight]]
-
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [snap [expr {sqrt($core_area / $core_aspect)}] $row_height]
-set core_width  [snap [expr {$core_area / $core_height}] $site_width]
 
 set core_left   $core_margin
 set core_bottom $core_margin
@@ -70,8 +57,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 # ============================================================================
 # Register file row
 # ============================================================================
-# The multiplier alone fills the south band at the core utilization, and
-# the other pipes share the north band with the bypass and the ring.
+# The multiplier alone fills the south band under the row, and the other
+# pipes share the north band with the bypass and the ring.
 set units {}
 set handle [open $build_dir/1_synth_units.txt]
 while {[gets $handle line] >= 0} {
@@ -98,17 +85,6 @@ proc unit_insts {unit} {
     return $found
 }
 
-# The band is sized for the multiplier as it will be placed, with each flop
-# counted as the scan flop that replaces it in placement.
-set multiplier_area 0.0
-foreach inst [unit_insts fgu_fmul] {
-    set master [$inst getMaster]
-    if {[regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
-        set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
-    }
-    set multiplier_area [expr {$multiplier_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
-
 if {[llength $macros] != 6} {
     error "expected six $macro_master macros, found [llength $macros]"
 }
@@ -128,9 +104,11 @@ set macro_height [um [[$macro(a0) getMaster] getHeight]]
 set macro_y_grid 2.16
 set macro_x_grid 0.432
 
-set south_height [expr {$multiplier_area / ($core_utilization * $core_width)}]
-set row_bottom   [snap [expr {$core_bottom + $south_height + $macro_halo}] $macro_y_grid]
-set row_top      [expr {$row_bottom + $macro_height}]
+set row_bottom [snap $macro_row_bottom $macro_y_grid]
+set row_top    [expr {$row_bottom + $macro_height}]
+if {abs($row_bottom - $macro_row_bottom) > 1e-6} {
+    error "macro row bottom $macro_row_bottom um is off the $macro_y_grid um grid"
+}
 
 # Each copy has its banks face each other across a channel, bank 0 mirrored.
 # Copies A, B and C run west to east, so C sits nearest the load-store pins.
@@ -229,7 +207,6 @@ set handle [open $build_dir/2_floorplan.rpt w]
 puts $handle [format "%-28s %10.2f x %.2f um" "die" $die_width $die_height]
 puts $handle [format "%-28s %10.2f x %.2f um" "core" $core_width $core_height]
 puts $handle [format "%-28s %10.1f um2" "cell area" $cell_area]
-puts $handle [format "%-28s %10.1f um2" "multiplier area" $multiplier_area]
 puts $handle [format "%-28s %10.1f um2" "macro area" $macro_area]
 puts $handle [format "%-28s %10.1f um2" "tap area" $tap_area]
 puts $handle [format "%-28s %10.1f %%" "utilization" [expr {100 * ($cell_area + $macro_area) / $core_area}]]

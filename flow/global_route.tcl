@@ -53,6 +53,21 @@ repair_timing -setup -setup_margin $setup_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/6_congestion_setup.rpt
+
+# ============================================================================
+# Scan enable after the last move
+# ============================================================================
+# The scan-enable tree is built with the clock tree, before the repairs above
+# move the register clones that hang on it. Its slew is repaired again on the
+# final placement, with scan_en free, because the case analysis hides the net
+# from repair.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/6_congestion_scan.rpt
 check_placement
 
 # ============================================================================

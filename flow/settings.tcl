@@ -15,9 +15,12 @@ set abc_delay_ps        900
 # ============================================================================
 # Floorplan
 # ============================================================================
-set core_utilization    0.54
-set core_aspect         1.6
+# Outline at RTL freeze (doc/specification.rst, section 11.1). The core is
+# fixed here, so that a new synthesis cannot move the die or the macro row.
+set core_width          129.384
+set core_height         80.73
 set core_margin         2.16
+set macro_row_bottom    25.92
 set macro_halo          2.0
 set bank_channel        15.0
 set tap_distance        25

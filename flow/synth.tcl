@@ -5,6 +5,10 @@ yosys -import
 source flow/platform.tcl
 source flow/settings.tcl
 
+# Some Yosys passes order objects by memory address, which worker threads
+# change from run to run. One thread keeps a rebuild identical.
+set ::env(YOSYS_MAX_THREADS) 1
+
 set top       fgu
 set build_dir $::env(BUILD_DIR)
 file mkdir $build_dir/lib
@@ -91,7 +95,10 @@ opt_clean
 # Flat netlist
 # ============================================================================
 # Mapped cells get public names before flattening, so every cell keeps its
-# unit's instance path, which the floorplan guides rely on.
+# unit's instance path, which the floorplan guides rely on. The numbers follow
+# storage order, which splitnets leaves in address order. Sorting by name
+# first gives the same numbers on every run.
+sort
 yosys rename -enumerate
 setattr -unset keep_hierarchy $top/*
 flatten
@@ -101,6 +108,7 @@ setattr -unset keep w:*
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 setundef -zero
 splitnets
+sort
 opt_clean -purge
 insbuf -buf {*}$port_buffer
 check -assert

@@ -122,6 +122,45 @@ module fgu_bypass (
                        | ({64{r_sel_c[SRC_FM]}} & fm_result);
 
     // ========================================================================
+    // R   multiplier operands in the binary64 layout
+    // ========================================================================
+
+    // A binary32 operand is moved to the top of the binary64 layout here, so
+    // that X1 has no format multiplexer. The format is folded into the
+    // registered selects, which are known early, so the late results still
+    // pass a single AND-OR level.
+    function [63:0] binary32_up(input [63:0] value);
+        binary32_up = {value[31], 3'b000, value[30:0], 29'd0};
+    endfunction
+
+    wire [11:0] fm_sel_a_double = r_sel_a & {12{r_opcode[0]}};
+    wire [11:0] fm_sel_a_single = r_sel_a & {12{~r_opcode[0]}};
+    wire [11:0] fm_sel_b_double = r_sel_b & {12{r_opcode[0]}};
+    wire [11:0] fm_sel_b_single = r_sel_b & {12{~r_opcode[0]}};
+
+    wire [64*12-1:0] a_sources = {fm_result, fa_result, gm_result, ga_result, w2_data, w1_data,
+                                  h6_data, h5_data, h4_data, lw2_data, rf_a1_data, rf_a0_data};
+    wire [64*12-1:0] b_sources = {fm_result, fa_result, gm_result, ga_result, w2_data, w1_data,
+                                  h6_data, h5_data, h4_data, lw2_data, rf_b1_data, rf_b0_data};
+
+    reg [63:0] a_fm_next;
+    reg [63:0] b_fm_next;
+    integer    source;
+
+    always @* begin
+        a_fm_next = 64'd0;
+        b_fm_next = 64'd0;
+        for (source = SRC_RF0; source <= SRC_FM; source = source + 1) begin
+            a_fm_next = a_fm_next
+                      | ({64{fm_sel_a_double[source]}} & a_sources[64*source +: 64])
+                      | ({64{fm_sel_a_single[source]}} & binary32_up(a_sources[64*source +: 64]));
+            b_fm_next = b_fm_next
+                      | ({64{fm_sel_b_double[source]}} & b_sources[64*source +: 64])
+                      | ({64{fm_sel_b_single[source]}} & binary32_up(b_sources[64*source +: 64]));
+        end
+    end
+
+    // ========================================================================
     // Operand registers, one copy per pipe
     // ========================================================================
 
@@ -190,8 +229,8 @@ module fgu_bypass (
     end
 
     always @(posedge fm_gated_clk) begin
-        opa_r_fm    <= a_next;
-        opb_r_fm    <= b_next;
+        opa_r_fm    <= a_fm_next;
+        opb_r_fm    <= b_fm_next;
         opcode_r_fm <= r_opcode;
         rm_r_fm     <= r_rm;
     end

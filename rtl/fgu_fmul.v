@@ -43,13 +43,14 @@ module fgu_fmul #(
 
     wire x1_double = x1_op[0];
 
-    // Operand fields, binary32 moved to the top of the binary64 layout
-    wire        a_sign     = x1_double ? x1_a[63] : x1_a[31];
-    wire        b_sign     = x1_double ? x1_b[63] : x1_b[31];
-    wire [10:0] a_exponent = x1_double ? x1_a[62:52] : {3'b000, x1_a[30:23]};
-    wire [10:0] b_exponent = x1_double ? x1_b[62:52] : {3'b000, x1_b[30:23]};
-    wire [51:0] a_fraction = x1_double ? x1_a[51:0] : {x1_a[22:0], 29'd0};
-    wire [51:0] b_fraction = x1_double ? x1_b[51:0] : {x1_b[22:0], 29'd0};
+    // Operand fields. The operand registers hold a binary32 operand already
+    // moved to the top of the binary64 layout, exponent field zero-extended.
+    wire        a_sign     = x1_a[63];
+    wire        b_sign     = x1_b[63];
+    wire [10:0] a_exponent = x1_a[62:52];
+    wire [10:0] b_exponent = x1_b[62:52];
+    wire [51:0] a_fraction = x1_a[51:0];
+    wire [51:0] b_fraction = x1_b[51:0];
 
     wire [10:0] exponent_ones = x1_double ? 11'h7ff : 11'h0ff;
     wire [12:0] exponent_bias = x1_double ? 13'd1023 : 13'd127;

@@ -19,8 +19,11 @@ set dbu [$block getDbUnitsPerMicron]
 # ============================================================================
 # Targets
 # ============================================================================
+set target_core_width   129.384
+set target_core_height  80.73
+set target_margin       2.16
+set target_die_area     11400.0
 set target_utilization  54.0
-set target_aspect       1.6
 set target_chains       8
 set target_balance      2.0
 set target_bottom_layer M2
@@ -59,8 +62,9 @@ proc um {value} {
 # ============================================================================
 # Settings
 # ============================================================================
-check {$core_utilization == $target_utilization / 100} "core utilization setting is [expr {100 * $core_utilization}]%"
-check {$core_aspect == $target_aspect} "core aspect setting is $core_aspect"
+check {$core_width == $target_core_width && $core_height == $target_core_height} \
+    "core setting is $core_width x $core_height um"
+check {$core_margin == $target_margin} "core margin setting is $core_margin um"
 check {$scan_chain_count == $target_chains} "scan chain setting is $scan_chain_count"
 check {$min_routing_layer eq $target_bottom_layer && $max_routing_layer eq $target_top_layer} \
     "routing layers are $min_routing_layer to $max_routing_layer"
@@ -70,8 +74,17 @@ check {$macro_halo > 0} "macro halo is $macro_halo um"
 # Core at the floorplan
 # ============================================================================
 set core [$floorplan_block getCoreArea]
-set core_width  [um [$core dx]]
-set core_height [um [$core dy]]
+set die  [$floorplan_block getDieArea]
+set floorplan_core_width  [um [$core dx]]
+set floorplan_core_height [um [$core dy]]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+check {abs($floorplan_core_width - $target_core_width) < 0.001 && abs($floorplan_core_height - $target_core_height) < 0.001} \
+    [format "core %.3f x %.3f um, long edge north" $floorplan_core_width $floorplan_core_height]
+check {abs([um [$core xMin]] - $target_margin) < 0.001 && abs([um [$core yMin]] - $target_margin) < 0.001 \
+    && abs([um [$die xMax]] - [um [$core xMax]] - $target_margin) < 0.001 \
+    && abs([um [$die yMax]] - [um [$core yMax]] - $target_margin) < 0.001} "core margin $target_margin um on every side"
+check {$die_area <= $target_die_area} [format "die %.3f x %.3f um, %.1f um2" [um [$die dx]] [um [$die dy]] $die_area]
+
 set filled 0.0
 foreach inst [$floorplan_block getInsts] {
     set master [$inst getMaster]
@@ -79,10 +92,8 @@ foreach inst [$floorplan_block getInsts] {
         set filled [expr {$filled + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
 }
-set utilization [expr {100 * $filled / ($core_width * $core_height)}]
-check {abs($utilization - $target_utilization) <= 0.5} [format "floorplan utilization %.2f%%" $utilization]
-check {abs($core_width / $core_height - $target_aspect) <= 0.02} \
-    [format "core %.2f x %.2f um, aspect %.3f, long edge north" $core_width $core_height [expr {$core_width / $core_height}]]
+set utilization [expr {100 * $filled / ($floorplan_core_width * $floorplan_core_height)}]
+check {abs($utilization - $target_utilization) <= 1.0} [format "floorplan utilization %.2f%%" $utilization]
 
 # ============================================================================
 # Pins

@@ -28,8 +28,8 @@ check-clock: $(CHECKS_DB)
 	@mkdir -p $(CHECKS_LOGS)
 	$(call checks_env,$<) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(CHECKS_LOGS)/clock_report.log
 
-# The placed database has no tree yet, and the second case moves half of the
-# cells to SLVT.
+# The placed database has no tree yet, the second case moves half of the
+# cells to SLVT, and the third takes out the scan-enable tree.
 check-clock-bad: $(CHECKS_PLACE) $(CHECKS_DB)
 	@mkdir -p $(CHECKS_LOGS)
 	! $(call checks_env,$(CHECKS_PLACE)) $(OPENROAD) scripts/clock_report.tcl > $(CHECKS_LOGS)/clock_report_no_tree.log 2>&1
@@ -37,6 +37,9 @@ check-clock-bad: $(CHECKS_PLACE) $(CHECKS_DB)
 	! $(call checks_env,$(CHECKS_DB)) CHECK_DAMAGE=tests/cases/clock_report_slvt.tcl $(OPENROAD) scripts/clock_report.tcl \
 	    > $(CHECKS_LOGS)/clock_report_slvt.log 2>&1
 	grep -q 'FAIL clock_report: .*SLVT share' $(CHECKS_LOGS)/clock_report_slvt.log
+	! $(call checks_env,$(CHECKS_DB)) CHECK_DAMAGE=tests/cases/clock_report_scan_enable.tcl $(OPENROAD) scripts/clock_report.tcl \
+	    > $(CHECKS_LOGS)/clock_report_scan_enable.log 2>&1
+	grep -q 'FAIL clock_report: .*SE pins above' $(CHECKS_LOGS)/clock_report_scan_enable.log
 
 # ============================================================================
 # Stage table

@@ -92,6 +92,56 @@ if {!$clock_tree_built} {
 }
 
 # ============================================================================
+# Scan enable slew
+# ============================================================================
+# The functional SDC holds scan_en at 0, which hides its tree from the slew
+# checks. Every SE pin must keep a tenth of the kit's transition limit in
+# hand in shift mode, so scan_en is set free here.
+set slew_limit ""
+foreach lib [kit_libs SS SLVT] {
+    if {[string match *_SEQ_* $lib]} {
+        set handle [open $lib]
+        regexp {default_max_transition\s*:\s*([0-9.]+)} [read $handle] -> slew_limit
+        close $handle
+    }
+}
+if {$slew_limit eq ""} {
+    lappend failures "no default_max_transition in the sequential library"
+} else {
+    unset_case_analysis [get_ports scan_en]
+    set scan_enable_limit [expr {0.9 * $slew_limit}]
+    set scan_enable_pins  0
+    set scan_enable_over  {}
+    set scan_enable_worst 0.0
+    foreach pin [get_pins -hierarchical */SE] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            lappend scan_enable_over [list NaN [get_full_name $pin]]
+            continue
+        }
+        incr scan_enable_pins
+        set scan_enable_worst [expr {max($scan_enable_worst, $slew)}]
+        if {$slew > $scan_enable_limit} {
+            lappend scan_enable_over [list $slew [get_full_name $pin]]
+        }
+    }
+    set_case_analysis 0 [get_ports scan_en]
+
+    puts ""
+    puts [format "%-22s %12d" "SE pins" $scan_enable_pins]
+    puts [format "%-22s %12.1f ps   limit %.1f ps (90%% of %.0f)" "SE slew, worst" $scan_enable_worst \
+        $scan_enable_limit $slew_limit]
+    foreach row [lrange [lsort -decreasing -index 0 $scan_enable_over] 0 4] {
+        puts [format "  over: %8s  %s" [lindex $row 0] [lindex $row 1]]
+    }
+    if {$scan_enable_pins == 0} {
+        lappend failures "no SE pin timed"
+    } elseif {[llength $scan_enable_over] > 0} {
+        lappend failures "[llength $scan_enable_over] SE pins above [format %.1f $scan_enable_limit] ps"
+    }
+}
+
+# ============================================================================
 # Utilization and SLVT share
 # ============================================================================
 set cell_area  0.0

@@ -79,3 +79,9 @@ min = 1000
 [[goal]]
 figure = "bench_issue_to_completion_cycles"    # issue to writeback
 max = 9
+
+# Outline at RTL freeze: the frozen RTL's synthesized cells and the six macros
+# at 54% starting utilization, 1.6:1, with the core margin (die 11,371.5 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 11400
