@@ -153,8 +153,11 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
 	    -rd in_files="$(LAYOUT_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD_DIR)/fgu.lyt \
 	    -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py,8_gds)
 
-runs/fgu_layout.png: $(BUILD_DIR)/final.gds flow/layout_picture.py
-	$(call logged,$(KLAYOUT) -rd gds=$< -rd lyp=$(PLATFORM)/KLayout/asap7.lyp -rd png=$@ -r flow/layout_picture.py,8_picture)
+# The picture is drawn from the routed database before fill, which would
+# cover the placement.
+runs/fgu_layout.png: $(BUILD_DIR)/7_eco.odb flow/layout_boxes.tcl flow/layout_picture.py
+	$(call logged,PICTURE_DB=$< PICTURE_BOXES=$(BUILD_DIR)/layout_boxes.txt $(OPENROAD) flow/layout_boxes.tcl,8_picture_boxes)
+	$(call logged,$(KLAYOUT) -rd boxes=$(BUILD_DIR)/layout_boxes.txt -rd png=$@ -r flow/layout_picture.py,8_picture)
 
 # ============================================================================
 # Views

@@ -16,15 +16,17 @@ alone. The vectors are generated files and are committed with the model.
 
 The files are listed below.
 
-========================  ==========================================================
-File                      Content
-========================  ==========================================================
-tb/fgu_tb.sv              testbench, pick-unit and load-store rules, output checks
-model/fgu_gen.c           port model, scenario generator, vector writer
-model/fgu_ops.c           operation model shared with the model's own check
-model/Makefile            builds the generator and writes the vectors
-tests/cases/NAME.hex      vectors of the run ``+test=NAME``
-========================  ==========================================================
+=============================  ==========================================================
+File                           Content
+=============================  ==========================================================
+tb/fgu_tb.sv                   testbench, pick-unit and load-store rules, output checks
+model/fgu_gen.c                port model, scenario generator, vector writer
+model/fgu_ops.c                operation model shared with the model's own check
+model/Makefile                 builds the generator and writes the vectors
+tests/cases/NAME.hex           vectors of the run ``+test=NAME``
+tb/fgu_whitebox_tb.sv          white-box testbench: counter preload and clock-gate enables
+tests/cases/whitebox_NAME.sed  bad inputs of the white-box testbench
+=============================  ==========================================================
 
 1.1 Vectors and checks
 ----------------------
@@ -62,6 +64,26 @@ reset. An exact snapshot read (section 2.2) is refused when any counter it
 reads moves within 3 rows of the snapshot load, and when no counter moves
 between the load and the ring copy. Both refusals were seen to fire on a
 changed copy of the generator.
+
+1.3 White-box testbench
+-----------------------
+
+The testbench above sees the design only at its ports, as sign-off requires.
+Sign-off's design check fails a testbench that names a signal inside ``dut``,
+and its mutant and gate-level runs simulate flattened netlists in which the
+RTL's hierarchical names do not exist. Two parts of the design show nothing
+at the ports within a run of sign-off's length (section 4.2), so a second
+testbench, ``fgu_whitebox_tb`` (tb/fgu_whitebox_tb.sv), reaches inside the RTL
+for them. It places counts directly into the counter registers, and it reads
+the enable pin of every clock-gate cell.
+
+It runs in Icarus on the RTL with the kit's Verilog model of
+``ICGx1_ASAP7_75t_R``, as the four-state simulation does, and it stands outside
+sign-off. Its runs therefore count in neither the coverage nor the mutant
+figures of section 3.1. It drives the ports itself instead of reading vectors,
+keeps the pick-unit and load-store rules by construction, and checks that every
+accepted operation completes 8 cycles after issue. A run ends with ``PASS
+whitebox``, or at the first miss with ``FAIL whitebox`` and a non-zero exit.
 
 2. Runs
 =======
@@ -108,6 +130,18 @@ Run                Cycles  Content
                            power.
 =================  ======  =============================================================
 
+The white-box testbench (section 1.3) has two runs of its own, which are not
+among sign-off's runs.
+
+=================  ======  =============================================================
+Run                Cycles  Content
+=================  ======  =============================================================
+``test=counters``  7228    counter preloads below every carry into bits 13 to 48, and the
+                           held high half across the carry into bit 32 (section 2.4)
+``test=gates``     591     every clock-gate enable against its rule, in every cycle
+                           (section 2.5)
+=================  ======  =============================================================
+
 2.2 Exact snapshot read
 -----------------------
 
@@ -131,37 +165,147 @@ operations and completions (4200 each) are expected exactly. The cycle counts
 are expected within 4290 to 4316, because the enable reaches ``clk`` a few
 cycles after the ring write at each end.
 
+2.4 Counter preload
+-------------------
+
+In ``test=counters`` of the white-box testbench all four counters count
+accepted loads (EVSEL 0x9999, CNTEN 0xF). For each k from 13 to 48 the
+counters are set to 2^k - 1, 2^k - 3, 2^k - 5 and 2^k - 7, in mid-cycle with no
+event pending. Eight loads are then accepted at the ports, so every counter
+crosses 2^k, and at k = 48 it wraps to a small count. After 68 idle cycles and
+four ring cycles the last snapshot has reached the ring side. CNTk_LO and then
+CNTk_HI of every counter are read, and each must return the preload plus 8
+exactly. Each crossing from 2^k - 1 needs the carry out of every bit below k,
+so the run exercises the carry into every bit from 13 to 47 of all four
+incrementers, and the change of bits 47:32 at k = 32 and above. The workload
+reaches the carries up to bit 12 (section 2.3).
+
+The held high half is tested at the carry into bit 32. The counters are set to
+0x1234_FFFF_FFFC, 0x5678_FFFF_FFFD, 0x9ABC_FFFF_FFFE and 0xDEF0_FFFF_FFFF, and
+their low halves are read. Eight loads then carry every counter into bit 32.
+After the next snapshot the high halves are read with no low read between, and
+each must return the high half held at its own low read (0x1234 to 0xDEF0), not
+the new one. A low and a high read of each counter then return the new count.
+
+2.5 Clock-gate enables
+----------------------
+
+``test=gates`` of the white-box testbench compares the enable pin (ENA) of
+every ``ICGx1_ASAP7_75t_R`` in every cycle with the rule of specification
+section 10.1. The testbench follows the age, pipe and thread of every
+operation from the pick ports. An operation runs in its pipe when its opcode
+is known and its pipe is not disabled. A killed operation keeps its valid bits
+and still runs, while an unknown opcode or an operation of a disabled pipe runs
+in no pipe. A pipe gate must be open exactly when its rule holds or the
+override is set. The macro gates do not take the override. They follow the
+read and write enables, which also depend on the bypass, so a macro gate may
+open only when its rule holds.
+
+The gates and their rules are as follows. Age 2 is the R stage.
+
+==========================================  ===================  ================================================
+Gate instance                               Registers            Open when
+==========================================  ===================  ================================================
+``u_bypass.u_gate_ga``, ``_gm``, ``_fa``,   operand registers    an operation of that pipe is at age 2
+``_fm``, ``_st``
+``u_gmul.u_gate_x2``, ``u_gate_x3``         GM X2, X3            a GM operation is at age 3, 4
+``u_fadd.u_x2_gate``, ``u_x3_gate``         FA X2, X3            an FA operation is at age 3, 4
+``u_fmul.u_x2_gate``, ``u_x3_gate``,        FM X2 to X4          an FM operation is at age 3, 4, 5
+``u_x4_gate``
+``u_regfile.u_gate_lw1``, ``u_gate_lw2``    LW1, LW2             a load is accepted in this cycle, in the last one
+``u_regfile.u_gate_h4``, ``u_gate_h5``      H4, H5               a GA operation or a store is at age 3, 4
+``u_regfile.u_gate_h6``                     H6                   a GA, GM or FA operation or a store is at age 5
+``u_regfile.u_gate_w1``, ``u_gate_w2``      W1, W2               an operation of any pipe is at age 6, 7
+``u_complete.u_gate_st``                    W2 store data        a store is at age 7
+``u_sram_*.u_read_gate`` (6)                macro read clock     only if the operation at age 1 belongs to the
+                                                                 bank and reads through the copy (A rs1, B rs2,
+                                                                 C rd)
+``u_sram_*.u_write_gate`` (6)               macro write clock    only if a register-writing operation of the bank
+                                                                 is at age 7, or a load for the bank was accepted
+                                                                 in the last cycle
+==========================================  ===================  ================================================
+
+The run loads registers 1 to 3 and 16 of every thread and then issues each
+pipe's operations one at a time between idle cycles, one operation a cycle in
+all four threads with loads between, operations killed behind an unknown
+opcode, operations of a disabled FM pipe and of disabled GA, GM and FA pipes,
+and operations with the override set. The pipe gates are not judged while a
+CTRL write crosses to ``clk``. Every gate must be seen open at least once, or
+the run fails.
+
 3. Results
 ==========
 
-The last runs were made with the following commands, the second one with
+3.1 Sign-off runs
+-----------------
+
+The testbench runs, coverage and two draws of mutants were made on the RTL at
+its freeze (commit 957242c) with the following commands. The second uses
 another draw of mutants.
 
 .. code-block:: sh
 
-   signoff run signoff/fgu.toml --only lock,design,bench,coverage,mutants --out build/signoff-mut -j 4
-   signoff run signoff/fgu.toml --only lock,design,bench,coverage,mutants --out build/signoff-mut-seed2 --seed 2 -j 4
+   signoff run signoff/fgu.toml --only lock,design,bench,coverage,mutants --out build/tb-work/draw1 -j 3
+   signoff run signoff/fgu.toml --only lock,design,bench,coverage,mutants --out build/tb-work/draw2 --seed 2 -j 3
 
 Both ended in SIGNOFF PARTIAL (the groups left out by ``--only``) with every
 group run passing. Their figures are as follows.
 
-=================================  ==========================  ===============  =============
-Figure                             Draw 1 (default seed)       Draw 2 (seed 2)  Bar
-=================================  ==========================  ===============  =============
-Runs passing                       8 of 8                      8 of 8           8 of 8
-Simulation time, all runs          0.49 s                      0.52 s           under 40 s
-Lines covered                      99.8% (549 of 550)          99.8%            90%
-Branches covered                   99.7% (317 of 318)          99.7%            90%
-Mutants caught, all modules        27 of 30 (1 more proved     29 of 30         85%
+=================================  ========================  ========================  =============
+Figure                             Draw 1 (default seed)     Draw 2 (seed 2)           Bar
+=================================  ========================  ========================  =============
+Runs passing                       8 of 8                    8 of 8                    8 of 8
+Simulation time, all runs          0.36 s                    0.37 s                    under 40 s
+Lines covered                      99.8% (553 of 554)        99.8% (553 of 554)        90%
+Branches covered                   99.7% (305 of 306)        99.7% (305 of 306)        90%
+Mutants caught, all modules        27 of 30 (1 more proved   29 of 30                  85%
                                    equivalent)
-Mutants caught, control logic      18 of 20                    20 of 20         70%
-``bench_ops_per_kcycle``           1000                        1000             at least 1000
-``bench_issue_to_completion``      8 cycles                    8 cycles         at most 9
-=================================  ==========================  ===============  =============
+Mutants caught, control logic      18 of 20                  20 of 20                  70%
+``bench_ops_per_kcycle``           1000                      1000                      at least 1000
+``bench_issue_to_completion``      8 cycles                  8 cycles                  at most 9
+=================================  ========================  ========================  =============
 
 The line and branch left uncovered are the else arm of the constant function
 ``counters_for`` in rtl/fgu_fmul_tree.v, which is evaluated at elaboration
 only.
+
+3.2 White-box runs
+------------------
+
+The white-box testbench was built and run on the same RTL with the following
+commands.
+
+.. code-block:: sh
+
+   iverilog -g2012 -s fgu_whitebox_tb -o build/tb-work/wb-final/whitebox.vvp tb/fgu_whitebox_tb.sv rtl/*.v \
+       rtl/macros/fakeregfile_64x64.v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+   vvp -n build/tb-work/wb-final/whitebox.vvp +test=counters
+   vvp -n build/tb-work/wb-final/whitebox.vvp +test=gates
+
+Both runs passed, as follows.
+
+==================  ======  =========================================  =========  ======
+Run                 Cycles  Checked                                    Wall time  Result
+==================  ======  =========================================  =========  ======
+``test=counters``   7228    306 ring responses                         3.4 s      PASS
+``test=gates``      591     15,712 gate enables, 5 ring responses      5.5 s      PASS
+==================  ======  =========================================  =========  ======
+
+Each bad input below was applied by sed to a copy of one RTL file, outside the
+repository, and the testbench was built with that copy in place of the file.
+Every run failed at its first miss, with the message shown.
+
+==============================  ===============  ========================  ==================================================
+Bad input                       File             Run                       First miss
+==============================  ===============  ========================  ==================================================
+whitebox_counter_carry.sed      fgu_counters.v   ``test=counters``         carry into bit 22: CNT2_LO read 0x00000003,
+                                                                           expected 0x00400003
+whitebox_high_hold.sed          fgu_ring.v       ``test=counters``         high halves held across the carry into bit 32:
+                                                                           CNT0_HI read 0x1235, expected 0x1234
+whitebox_h6_enable.sed          fgu_regfile.v    ``test=gates``            ``u_gate_h6`` enable is 1, the rule gives 0
+whitebox_h6_load.sed            fgu_regfile.v    ``test=gates``            ``u_gate_h6`` enable is 1, the rule gives 0
+whitebox_write_gate.sed         fgu_rf_sram.v    ``test=gates``            ``u_sram_a0`` write enable is 1 with no access
+==============================  ===============  ========================  ==================================================
 
 4. Survivors and Weaknesses
 ===========================
@@ -169,70 +313,118 @@ only.
 4.1 Mutants
 -----------
 
-The mutants that survived a draw, or survived it before the tests above were
-added, are listed below with their outcome. A mutant is named by its draw and
-its number in that draw.
+The mutants that survived the draws of section 3.1 are listed below. A mutant
+is named by its draw and its number in that draw. The column White-box names
+the bad input of section 3.2 that makes the same change, and which the
+white-box testbench catches.
 
-======  ==================================  ============  ===============================================
-Mutant  Change                              Outcome       Reason
-======  ==================================  ============  ===============================================
-1: 1    rtl/fgu_fadd_compare.v:31,          not           The compare changes only when the two
-        ``u_magnitude_compare.a[0]`` stuck  observable    magnitudes are equal with bit 0 set. A binary32
-        at 0                                              fraction sits at bits 51:29, so only binary64
-                                                          operands reach it. The operand order then swaps
-                                                          between two identical operands. Exact
-                                                          cancellation takes its sign from the rounding
-                                                          mode, an effective addition has equal signs,
-                                                          and a compare decides equality first. The
-                                                          equal-magnitude cases in ``test=pipes`` pass on
-                                                          the design and on this mutant.
-1: 2    rtl/fgu_prefix_adder.v:39, counter  caught        The carry into bit 12 is forced whenever bits
-        1 incrementer                       (workload)    11:4 are ones, first at the 4081st count.
-1: 93   rtl/fgu_counters.v:114,             caught        The exact snapshot read (section 2.2).
-        ``snapshot_load`` inverted          (ring,
-                                            resets)
-1: 30   rtl/fgu_prefix_adder.v:39, counter  survives      The carry into bit 26 is lost. It shows only
-        2 incrementer                                     after 2^26 counts (section 4.2).
-1: 107  rtl/fgu_ring.v:102, load of         survives      The held high half differs only when counter
-        ``ring_high_hold`` inverted                       bits 47:32 change, after 2^32 counts.
-1: 19   rtl/fgu_clock_gate.v:12, enable of  power only    H6 is read by W1 and by the bypass only for the
-        ``u_gate_h6`` stuck at 1                          operation it was loaded for, so the extra loads
-                                                          are never used.
-1: 95   rtl/fgu_regfile.v:156, ``h6_load``  power only    As mutant 19.
-        stuck at 1
-2: 6    rtl/fgu_prefix_adder.v:37, lane 2   caught        Only negative products from -128 to -1 carry
-        rounding adder                      (pipes)       into lane bit 15 here, 575 of the 2^24 operand
-                                                          pairs, which random operands miss. The pixel
-                                                          products within 256 of zero reach it.
-2: 21   rtl/fgu_clock_gate.v:12, write      power only    The macro writes only when ``wen_in`` is high,
-        gate of SRAM A0 stuck at 1                        so the extra clock edges change nothing.
-======  ==================================  ============  ===============================================
+=======  ======================================  ==========================  ============================================
+Mutant   Change                                  White-box                   Reason it is not seen at the ports
+=======  ======================================  ==========================  ============================================
+1: 1     rtl/fgu_fadd_compare.v:31,              none                        The compare changes only when the two
+         ``u_magnitude_compare.a[0]`` stuck                                  magnitudes are equal with bit 0 set. A
+         at 0                                                                binary32 fraction sits at bits 51:29, so
+                                                                             only binary64 operands reach it. The
+                                                                             operand order then swaps between two
+                                                                             identical magnitudes. Exact cancellation
+                                                                             takes its sign from the rounding mode, an
+                                                                             effective addition has equal signs, and a
+                                                                             compare decides equality first. The
+                                                                             equal-magnitude cases of ``test=pipes``
+                                                                             pass with this mutant in draw 1.
+1: 19    rtl/fgu_clock_gate.v:12, ENA of         whitebox_h6_enable.sed      H6 is read by W1 and by the bypass only for
+         ``u_regfile.u_gate_h6`` stuck at 1      (``test=gates``)            the operation it was loaded for, so the
+                                                                             extra loads are never used. Power only.
+1: 95    rtl/fgu_regfile.v:156, ``h6_load``      whitebox_h6_load.sed        As mutant 1: 19.
+         stuck at 1                              (``test=gates``)
+1: 30    rtl/fgu_prefix_adder.v:39, counter 2    whitebox_counter_carry.sed  The prefix term of bits 21:18
+         incrementer, ``group_propagate[213]``   (``test=counters``)         (``group_propagate[2][21]``) stuck at 0
+         stuck at 0                                                          drops the carries into bits 22, 26 and every
+                                                                             fourth bit to 46. The first shows after 2^22
+                                                                             counts (section 4.2).
+1: 107   rtl/fgu_ring.v:102, load of             whitebox_high_hold.sed      The hold then loads in every ring cycle but
+         ``ring_high_hold`` inverted             (``test=counters``)         the low read of its counter. Bits 47:32 are
+                                                                             0 in every run, so the hold returns 0 either
+                                                                             way.
+2: 21    rtl/fgu_clock_gate.v:12, ENA of         whitebox_write_gate.sed     The macro writes only when ``wen_in`` is
+         ``u_sram_a0.u_write_gate`` stuck at 1   (``test=gates``), made in   high, so the extra clock edges change
+                                                 all six copies              nothing. Power only.
+=======  ======================================  ==========================  ============================================
+
+Mutant 1: 3 was proved equivalent and replaced. Three mutants that survived
+earlier draws were caught in these: 1: 2 (counter 1 incrementer) by
+``test=workload``, 1: 93 (``snapshot_load`` inverted) by the exact snapshot
+read of ``test=resets``, and 2: 6 (lane 2 rounding adder of GM) by the pixel
+products within 256 of zero in ``test=pipes``.
 
 4.2 Weaknesses
 --------------
 
-The following parts of the design cannot be reached by a bounded run.
+The following parts of the design cannot be reached at the ports by a bounded
+run. The white-box runs cover part of them, outside sign-off.
 
 ==============================  ==============================================================
 Part                            Reason
 ==============================  ==============================================================
-Counter bits 13 to 47 and the   The longest count in any run is 4,316. A counter can only
-carries into them               count up from 0, at most once per cycle, since the clear returns
-                                it to 0 and the wrap is at 2^48. The carry into bit k first acts
-                                after 2^k counts. Bit 26 needs 67,108,864 cycles (79 ms of
-                                ``clk``), about 20 minutes at the measured 55,000 cycles per
-                                second.
-CNTk_HI and the held high       Bits 47:32 are 0 in every run, so a fault that only changes the
-halves                          held high half stays hidden. They become non-zero after 2^32
-                                counts (5.1 s of ``clk``).
+Counter bits 13 to 47 and the   The longest count in any run of the sign-off testbench is
+carries into them               4,316. A counter can only count up from 0, at most once per
+                                cycle, since the clear returns it to 0 and the wrap is at 2^48,
+                                so the carry into bit k first acts after 2^k counts. Bit 22
+                                needs 4,194,304 cycles (4.9 ms of ``clk``), about 66 s at the
+                                64,000 cycles per second of ``test=workload`` in draw 1, which
+                                is more than sign-off allows all runs together (40 s).
+                                ``test=counters`` checks every carry into bits 13 to 47 that
+                                must rise. A prefix term stuck at 1 in those bits raises a
+                                carry only when the bits below its group are all ones and the
+                                group is not, and no run makes such a count.
+CNTk_HI and the held high       Bits 47:32 are 0 in every run of the sign-off testbench, so a
+halves                          fault that only changes the held high half stays hidden there.
+                                They become non-zero after 2^32 counts (5.1 s of ``clk``).
+                                ``test=counters`` checks the hold across the carry into bit
+                                32.
 Clock-gate enables              A gate that opens too often loads registers whose contents are
-                                not read. Only power analysis of ``test=workload`` shows it.
+                                not read, so no port shows it. Within sign-off only the power
+                                figure of ``test=workload`` would. ``test=gates`` checks every
+                                enable against its rule.
+Order of equal magnitudes in    Mutant 1: 1 changes no result, so no run can show it.
+the FP adder
 ==============================  ==============================================================
+
+The white-box runs count in neither the coverage nor the mutant figures of
+sign-off, so the survivors of section 4.1 stay survivors there.
 
 5. Not Run
 ==========
 
-Only the RTL runs were made. The gate-level runs of the same eight runs, on
-the synthesized netlist and on the final netlist, need those netlists from
-the flow and were not run. No run checks the scan chains or four-state
-values after reset, which the project's own scripts cover.
+The runs of section 3 were made on the RTL only. Sign-off's ``gatesim`` check
+ran in the whole sign-off run of main-6 (runs/route_main6.rst, section 10) and
+passed. It ran the eight runs of section 2.1 on the synthesized netlist and on
+the final netlist, each from three random starts and from all ones, with the
+kit's cells taken from Liberty without delay and with ``scan_en`` held at 0.
+Those netlists were built from the RTL before the FM operand alignment moved
+into R, so no gate-level run has been made of the RTL of section 3. No
+gate-level run with delays was made, and timing rests on static analysis
+alone.
+
+The project's own scripts run in ``make checks``. The scan shift simulation
+(scripts/scan_shift_tb.sv) runs the final netlist in Icarus with ``scan_en``
+high, both clocks at 10 ns and both resets held, and shifts a pattern through
+all eight chains, whose lengths and inversions are traced from the netlist
+(scripts/scan_chains.py). Its bad input ties low the test enable of the first
+multiplier stage's clock gate. The four-state simulation
+(scripts/four_state_tb.v) runs the RTL in Icarus for 900 ns through both
+resets, with loads, operations of every pipe, an unknown opcode and ring
+packets. It fails when ``cmpl_*``, ``lsu_ld_ready``, ``lsu_st_*`` or
+``ring_out_*`` is unknown after reset or a valid never rises. Its bad input removes the reset of
+the ring control register. Both passed on the database of main-6, the scan
+shift through 8 chains in 621 shift cycles, and each failed on its bad input
+(runs/route_main6.rst, section 10). The four-state simulation was run again on
+the RTL of section 3 and passed, and its bad input failed with 66 unknown or
+unexercised outputs. The scan shift has not been run on a netlist of that RTL.
+
+The white-box testbench runs on the RTL alone, because the hierarchical names
+that it writes and reads do not exist in the flat netlists. Sign-off does not
+run it. ``make check-whitebox`` runs both of its runs as part of ``make
+checks``, and ``make check-whitebox-bad`` applies each bad input of section 3.2
+to a copy of its RTL file and fails unless the run it names fails. It does not
+check the clock gates in shift mode, which the scan shift covers.

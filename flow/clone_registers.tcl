@@ -260,11 +260,18 @@ foreach candidate $candidates {
         }
     }
 
-    # Old buffer tree
+    # Old buffer tree. The repeaters go in id order, since the new cells take
+    # their freed slots, and an order of handles would follow the memory
+    # addresses of each run.
     foreach leaf $leaves {
         [lindex $leaf 0] disconnect
     }
-    foreach repeater [lsort -unique $repeaters] {
+    set repeater_ids {}
+    foreach repeater $repeaters {
+        dict set repeater_ids [$repeater getId] $repeater
+    }
+    foreach id [lsort -integer [dict keys $repeater_ids]] {
+        set repeater [dict get $repeater_ids $id]
         set output [output_iterm $repeater]
         set net    [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
         odb::dbInst_destroy $repeater

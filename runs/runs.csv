@@ -39,3 +39,6 @@ main-6,eco (second; 10 ps margin in the routed repair),extracted,-9.0,-14.2,7.1,
 main-6,eco (final; routed repair),extracted,-24.3,-56.1,7.1,,0 (iteration 10),,,route_main6.rst
 main-6,eco (final; 22 threshold swaps),extracted,10.1,0.0,7.1,,0,,,route_main6.rst
 main-6,sign-off (final),sign-off,10.1,0.0,7.1,,0,4958.2,38966,route_main6.rst
+synth-repeat,synthesis,,,,,,,4235.0,34878,synth_repeat.rst
+base-7,global route,global route,40.1,0.0,14.4,none,,,37348,fm_operand_alignment.rst
+align-1,global route,global route,40.7,0.0,14.8,none,,,36083,fm_operand_alignment.rst

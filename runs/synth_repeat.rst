@@ -1,5 +1,5 @@
-Repeatable synthesis
-====================
+Repeatable synthesis and placement
+==================================
 
 1. Run
 ------
@@ -107,16 +107,43 @@ The first two runs after the change ran side by side. The second run in
 ``clone_a`` had ``TMPDIR`` set to another folder, and ABC's Liberty cache
 moved there. ``cmp`` found the four netlists after the change identical.
 
-6. Not checked
+6. Placed database
+------------------
+
+Commit 957242c was then built from two clones at different paths
+(``clean-a`` and ``repeat/other/depth/clean-b`` in the build cache) through
+placement repair at the pinned 8 threads. The netlists, the floorplans and
+the power grids were byte-identical::
+
+   545beedca1421c897a77ca96a0dd7136  1_synth.v, both clones
+   61559e77df8e44ce73ceaedc77fd72f7  2_floorplan.odb, both clones
+   13980419eddf1dd77dc1ab997d7c39fa  3_pdn.odb, both clones
+
+The databases of global placement and of placement repair were not. Every
+instance had the same master and location in both, and every pin the same
+net, but the objects stood in another order::
+
+   first inst order difference at 632: u_bypass.opb_r_fm\[15\]_reg_buffer0
+                                    vs u_bypass.opb_r_fm\[15\]_reg_clone2
+
+The clone step destroyed each register's old repeaters in the order of
+``lsort -unique`` on their Tcl handles. A handle holds the object's memory
+address, which changes with each run, and the new copies, inverters and
+buffers take the freed table slots in the order of destruction. The step now
+destroys the repeaters in id order. Two runs of global placement from the
+same power grid, at 8 threads, then gave byte-identical databases::
+
+   f0d4dc77cc01464e27e0c5db745e7fa9  gprep/gp1/4_1_place_gp.odb
+   f0d4dc77cc01464e27e0c5db745e7fa9  gprep/gp2/4_1_place_gp.odb
+
+7. Not checked
 --------------
 
-- The stages after synthesis were not run on the new netlist, so the
-  repeatability of placement and routing was not tested.
+- The stages after global placement were compared only through placement
+  repair, and only before the clone step was fixed. Their repeatability at
+  the pinned thread counts rests on the whole clean rebuild.
 - The netlists before and after the change were compared by their reports
   and their counts of each cell type, not by an equivalence check.
 - The run time with the full thread pool on an idle machine was not
   measured. On two processors the single thread cost little, and ABC took 12
   to 16 s in each of the runs above.
-- The numbering differs from every earlier netlist, so the first rebuild
-  after this change runs every stage again, and its figures can differ from
-  the recorded runs by a few picoseconds.

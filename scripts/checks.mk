@@ -12,12 +12,12 @@ CHECKS_LOGS  := build/checks/logs
 checks_env = CHECK_DB=$(1) CHECK_SYNTH=$(CHECKS_SYNTH) CHECK_OUT=$(CHECKS_OUT) $(if $(CHECKS_SPEF),CHECK_SPEF=$(CHECKS_SPEF))
 
 .PHONY: checks checks-bad check-clock check-clock-bad check-stages check-stages-bad clone-list clone-list-bad \
-    check-four-state check-four-state-bad
+    check-four-state check-four-state-bad check-whitebox check-whitebox-bad
 
-checks: check-clock check-stages clone-list check-scan check-four-state
+checks: check-clock check-stages clone-list check-scan check-four-state check-whitebox
 
 # Every target here must fail on its bad case.
-checks-bad: check-clock-bad check-stages-bad clone-list-bad check-scan-bad check-four-state-bad
+checks-bad: check-clock-bad check-stages-bad clone-list-bad check-scan-bad check-four-state-bad check-whitebox-bad
 
 include scripts/scan_shift.mk
 
@@ -92,3 +92,38 @@ check-four-state-bad:
 	$(call four_state_compile,$(filter-out rtl/fgu_ring.v,$(FOUR_STATE_RTL)) $(FOUR_STATE_DIR)/fgu_ring.v,lost_reset)
 	! $(call four_state_run,lost_reset)
 	grep -q 'FAIL four_state' $(FOUR_STATE_DIR)/lost_reset.log
+
+# ============================================================================
+# White-box runs of the RTL
+# ============================================================================
+# Counter carries from preloaded counts and the clock-gate enable rule. Each
+# bad case changes one RTL file in a copy, and the run it names must fail.
+WHITEBOX_DIR := build/checks/whitebox
+WHITEBOX_BAD := counter_carry:fgu_counters:counters high_hold:fgu_ring:counters h6_enable:fgu_regfile:gates \
+    h6_load:fgu_regfile:gates write_gate:fgu_rf_sram:gates
+
+whitebox_compile = iverilog -g2012 -s fgu_whitebox_tb -o $(WHITEBOX_DIR)/$(2).vvp tb/fgu_whitebox_tb.sv $(1) \
+    $(FOUR_STATE_ICG) 2>&1 | { grep -v 'sorry: ifnone' || true; }
+
+check-whitebox:
+	@mkdir -p $(WHITEBOX_DIR)
+	$(call whitebox_compile,$(FOUR_STATE_RTL),rtl)
+	for test in counters gates; do \
+	    vvp -n $(WHITEBOX_DIR)/rtl.vvp +test=$$test 2>&1 | tee $(WHITEBOX_DIR)/rtl_$$test.log || exit 1; \
+	    grep -q '^PASS whitebox' $(WHITEBOX_DIR)/rtl_$$test.log || exit 1; \
+	done
+
+check-whitebox-bad:
+	@mkdir -p $(WHITEBOX_DIR)
+	for bad in $(WHITEBOX_BAD); do \
+	    IFS=: read name module test <<< "$$bad"; \
+	    mkdir -p $(WHITEBOX_DIR)/$$name; \
+	    sed -f tests/cases/whitebox_$$name.sed rtl/$$module.v > $(WHITEBOX_DIR)/$$name/$$module.v; \
+	    if cmp -s rtl/$$module.v $(WHITEBOX_DIR)/$$name/$$module.v; then echo "$$name changes nothing"; exit 1; fi; \
+	    iverilog -g2012 -s fgu_whitebox_tb -o $(WHITEBOX_DIR)/$$name.vvp tb/fgu_whitebox_tb.sv \
+	        $$(echo $(FOUR_STATE_RTL) | tr ' ' '\n' | grep -v "^rtl/$$module.v$$") $(WHITEBOX_DIR)/$$name/$$module.v \
+	        $(FOUR_STATE_ICG) 2>&1 | { grep -v 'sorry: ifnone' || true; }; \
+	    vvp -n $(WHITEBOX_DIR)/$$name.vvp +test=$$test > $(WHITEBOX_DIR)/$$name.log 2>&1; \
+	    grep -q 'FAIL whitebox' $(WHITEBOX_DIR)/$$name.log || { echo "$$name was not caught"; exit 1; }; \
+	    echo "$$name caught: $$(grep -m1 'FAIL whitebox' $(WHITEBOX_DIR)/$$name.log)"; \
+	done
