@@ -127,6 +127,7 @@ foreach copy {a b c} {
 # ============================================================================
 # Pins
 # ============================================================================
+# Bus bits are returned in bit order, not in the text order of their names.
 proc ports_matching {patterns} {
     set names {}
     foreach bterm [$::block getBTerms] {
@@ -138,7 +139,7 @@ proc ports_matching {patterns} {
             }
         }
     }
-    return $names
+    return [lsort -dictionary $names]
 }
 
 proc edge_span {edge from to} {

@@ -12,12 +12,13 @@ CHECKS_LOGS  := build/checks/logs
 checks_env = CHECK_DB=$(1) CHECK_SYNTH=$(CHECKS_SYNTH) CHECK_OUT=$(CHECKS_OUT) $(if $(CHECKS_SPEF),CHECK_SPEF=$(CHECKS_SPEF))
 
 .PHONY: checks checks-bad check-clock check-clock-bad check-stages check-stages-bad clone-list clone-list-bad \
-    check-four-state check-four-state-bad check-whitebox check-whitebox-bad
+    check-four-state check-four-state-bad check-views check-views-bad check-whitebox check-whitebox-bad
 
-checks: check-clock check-stages clone-list check-scan check-four-state check-whitebox
+checks: check-clock check-stages clone-list check-scan check-four-state check-whitebox check-views
 
 # Every target here must fail on its bad case.
-checks-bad: check-clock-bad check-stages-bad clone-list-bad check-scan-bad check-four-state-bad check-whitebox-bad
+checks-bad: check-clock-bad check-stages-bad clone-list-bad check-scan-bad check-four-state-bad check-whitebox-bad \
+    check-views-bad
 
 include scripts/scan_shift.mk
 
@@ -92,6 +93,44 @@ check-four-state-bad:
 	$(call four_state_compile,$(filter-out rtl/fgu_ring.v,$(FOUR_STATE_RTL)) $(FOUR_STATE_DIR)/fgu_ring.v,lost_reset)
 	! $(call four_state_run,lost_reset)
 	grep -q 'FAIL four_state' $(FOUR_STATE_DIR)/lost_reset.log
+
+# ============================================================================
+# Views read back around a top
+# ============================================================================
+# The block's own port timing is written once for each corner and kept
+# until the database or the views change, since it takes minutes.
+CHECKS_VIEWS  ?= $(BUILD_DIR)/views
+VIEWS_CHECK   := $(CHECKS_OUT)/views
+VIEWS_CORNERS := SS FF
+
+views_check = CHECK_CORNER=$(1) CHECK_VIEWS=$(CHECKS_VIEWS) CHECK_FIGURES=$(VIEWS_CHECK)/block_$(1).tsv \
+    CHECK_OUT=$(2) $(OPENROAD) scripts/check_views.tcl
+
+$(VIEWS_CHECK)/block_%.tsv: $(CHECKS_DB) $(CHECKS_VIEWS)/fgu.lef scripts/views_reference.tcl constraints/fgu_func.sdc
+	@mkdir -p $(@D) $(CHECKS_LOGS)
+	CHECK_CORNER=$* CHECK_DB=$(CHECKS_DB) CHECK_SPEF=$(CHECKS_VIEWS)/fgu.spef CHECK_FIGURES=$@ \
+	    $(OPENROAD) scripts/views_reference.tcl > $(CHECKS_LOGS)/views_reference_$*.log 2>&1 \
+	    || { tail -n 20 $(CHECKS_LOGS)/views_reference_$*.log; exit 1; }
+
+check-views: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/block_$(corner).tsv)
+	@mkdir -p $(CHECKS_LOGS)
+	status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	    $(call views_check,$$corner,$(VIEWS_CHECK)) 2>&1 | tee $(CHECKS_LOGS)/check_views_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# The bad model has lost the setup check of pick_valid and has the rising
+# clock-to-output of cmpl_valid 10% slow.
+check-views-bad: $(VIEWS_CHECK)/block_SS.tsv
+	@mkdir -p $(VIEWS_CHECK)/bad $(CHECKS_LOGS)
+	awk -f tests/cases/views_lost_arc.awk $(CHECKS_VIEWS)/fgu_SS.lib > $(VIEWS_CHECK)/bad/fgu_SS.lib
+	! cmp -s $(CHECKS_VIEWS)/fgu_SS.lib $(VIEWS_CHECK)/bad/fgu_SS.lib
+	! CHECK_LIB=$(VIEWS_CHECK)/bad/fgu_SS.lib $(call views_check,SS,$(VIEWS_CHECK)/bad) \
+	    > $(CHECKS_LOGS)/check_views_lost_arc.log 2>&1
+	grep -q 'FAIL  setup pick_valid clk/rise rise: the block has .*, the model has no such figure' \
+	    $(CHECKS_LOGS)/check_views_lost_arc.log
+	grep -q 'FAIL  clock_to_output cmpl_valid clk/rise rise: model' $(CHECKS_LOGS)/check_views_lost_arc.log
 
 # ============================================================================
 # White-box runs of the RTL

@@ -1,0 +1,491 @@
+======================
+Scarab-FGU Integration
+======================
+
+1. Block
+========
+
+The ``fgu`` block is the floating-point and graphics unit of one core,
+delivered as a flat hard block in the ASAP7 kit, one instance per core. It
+connects to the pick unit on its north edge, to the load-store unit on its
+east edge, and to the configuration ring and the scan chains on its west
+edge. The south edge has no pins. The behaviour at the ports is specified in
+the interface document, and this datasheet gives what the core needs to
+place, clock, power and time the block.
+
+Every figure names the run that made it. Run main-6 is the signed-off run on
+record (SIGNOFF PASS in both modes at SS, TT and FF, runs/route_main6.rst).
+Figures that the release run will replace are marked by a comment
+``RELEASE`` in the source of this document. Until then they are those of
+run main-6, or, where main-6 kept no record, those of the trial views of
+section 4.4.
+
+.. RELEASE: outline from the release run's fgu.lef.
+
+The pins and the outline are fixed at the floorplan. The figures of this
+section are those of the release build's floorplan, read from the abstract
+of the trial views (section 4.4), and the outline is as follows.
+
+===================================  ======================================
+Item                                 Value
+===================================  ======================================
+Size                                 133.704 x 85.050 um, origin at 0 0
+Core                                 129.384 x 80.730 um, margin 2.16 um
+Class                                ``BLOCK``
+Signal routing inside                M2 to M7
+Supply pins                          M7 straps (section 2.2)
+Obstructions                         M1 to M7 and the threshold implant
+                                     layers, from y = 2.137 um to the top
+Free for the core over the block     M8 and M9
+===================================  ======================================
+
+The strip below y = 2.137 um holds no shape of the block. The register file
+macro ``fakeregfile_64x64`` has no layout in the kit, so its six instances
+are empty cells in the GDS, covered by the obstructions above.
+
+2. Pins
+=======
+
+2.1 Signal pins
+---------------
+
+Signal pins are rectangles of 0.024 x 0.084 um on the block edge. North pins
+are on M5 and east and west pins on M4, at a pitch of 0.096 um within each
+group. Within a bus the bits stand in bit order, bit 0 first, from west to
+east on the north edge and from south to north on the east and west edges.
+
+The pins stand as follows, by edge and in order along it. The positions are
+those of the first and last pin centre of each port, measured from the
+block's south-west corner (x on the north edge, y on the east and west
+edges).
+
+.. RELEASE: pin positions from the release run's fgu.lef.
+
+======  =====  ======================  ====  =========  =========
+Edge    Layer  Port                    Pins  First, um  Last, um
+======  =====  ======================  ====  =========  =========
+North   M5     ``pick_opcode``         6     60.396     60.876
+North   M5     ``pick_rd``             5     60.972     61.356
+North   M5     ``pick_rm``             2     61.452     61.548
+North   M5     ``pick_rs1``            5     61.644     62.028
+North   M5     ``pick_rs2``            5     62.124     62.508
+North   M5     ``pick_tid``            2     62.604     62.700
+North   M5     ``pick_valid``          1     62.796     62.796
+North   M5     ``clk``                 1     66.828     66.828
+North   M5     ``rst_n``               1     67.788     67.788
+North   M5     ``cmpl_fcc``            2     74.028     74.124
+North   M5     ``cmpl_flags``          5     74.220     74.604
+North   M5     ``cmpl_killed``         1     74.700     74.700
+North   M5     ``cmpl_tid``            2     74.796     74.892
+North   M5     ``cmpl_unfinished``     1     74.988     74.988
+North   M5     ``cmpl_valid``          1     75.084     75.084
+East    M4     ``lsu_st_data``         64    29.964     36.012
+East    M4     ``lsu_st_tid``          2     36.108     36.204
+East    M4     ``lsu_st_valid``        1     36.300     36.300
+East    M4     ``lsu_ld_data``         64    44.268     50.316
+East    M4     ``lsu_ld_rd``           5     50.412     50.796
+East    M4     ``lsu_ld_ready``        2     50.892     50.988
+East    M4     ``lsu_ld_tid``          2     51.084     51.180
+East    M4     ``lsu_ld_valid``        1     51.276     51.276
+West    M4     ``scan_en``             1     39.276     39.276
+West    M4     ``scan_in``             8     39.372     40.044
+West    M4     ``scan_out``            8     40.140     40.812
+West    M4     ``ring_clk``            1     44.748     44.748
+West    M4     ``ring_in_data``        42    44.844     48.780
+West    M4     ``ring_in_valid``       1     48.876     48.876
+West    M4     ``ring_out_data``       42    48.972     52.908
+West    M4     ``ring_out_valid``      1     53.004     53.004
+West    M4     ``ring_rst_n``          1     53.100     53.100
+======  =====  ======================  ====  =========  =========
+
+``clk`` stands at the middle of the north edge, where the block's tree is
+rooted.
+
+2.2 Supply pins and grid
+------------------------
+
+The block's supply pins are its M7 straps, which run north to south over the
+core from y = 2.151 to 82.899 um. The core's grid must connect to every strap
+from M8. The straps are given below by the centres of the first and last.
+
+.. RELEASE: strap positions from the release run's fgu.lef.
+
+====  =====  ======  =========  =========  =========  =========
+Net   Layer  Straps  Width, um  First, um  Last, um   Pitch, um
+====  =====  ======  =========  =========  =========  =========
+VDD   M7     12      0.544      6.704      125.504    10.800
+VSS   M7     12      0.544      4.160      122.960    10.800
+====  =====  ======  =========  =========  =========  =========
+
+Inside, the grid has M1 and M2 rails at 0.54 um pitch and M5 and M6 straps
+at 5.4 um pitch under the M7 straps. Each register file macro is crossed by
+M5 straps of its own at 2.7 um pitch, which drop onto its M4 supply bars.
+
+The power and drop figures below are estimates, because the register file
+macro has a typical view only and no layout. Its power is the Liberty view's
+1.345 pJ per clock edge plus the specification's 1.5 mW per macro, and its
+current enters the grid at its pins with no layout beneath them.
+
+.. RELEASE: power and IR drop from the release sign-off run.
+
+===================================  ===========================  ======
+Figure                               Value                        Run
+===================================  ===========================  ======
+Power on the workload, estimate      28.1 mW, 20.2 mW in macros   main-6
+Static IR drop, estimate             0.73% (5.1 mV)               main-6
+Limit of the specification           3% on each rail
+===================================  ===========================  ======
+
+The drop was taken with the block's M7 straps as ideal supplies. The core's
+grid adds its own drop from its bumps to the straps, and the two add, so the
+core's share must fit in what remains of the 3%.
+
+3. Clocks
+=========
+
+3.1 Clocks and modes
+--------------------
+
+The two clocks are asynchronous to each other. In ``func`` mode ``scan_en``
+is held at 0. In ``shift`` mode both clocks run at 10 ns from one source with
+``scan_en`` at 1.
+
+=============  ========  ==========  ==========  ==========================
+Clock          Pin       ``func``    ``shift``   Tree
+=============  ========  ==========  ==========  ==========================
+``clk``        north     1.176 ns    10 ns       SLVT, rooted at the pin
+``ring_clk``   west      10 ns       10 ns       rooted at the pin
+=============  ========  ==========  ==========  ==========================
+
+The clock pins were left without a driving cell when the models were
+written. Their capacitance in the models is the load of the tree's first
+buffer and wire (section 4.3).
+
+3.2 Insertion delay
+-------------------
+
+The delay from each clock pin to its sinks was measured on the routed
+database of run main-6 at SS with the SDC's 5% derates
+(``scripts/clock_report.tcl``), as the late arrival (maximum) and the early
+arrival (minimum) at each sink.
+
+.. RELEASE: insertion delay from scripts/clock_report.tcl on the release run.
+
+=============  ====================  =====  ========  ========  ======
+Clock          Sinks                 Count  Min, ps   Max, ps   Run
+=============  ====================  =====  ========  ========  ======
+``clk``        flops                 3038   222.5     293.2     main-6
+``clk``        macro clock pins      12     157.0     222.7     main-6
+``ring_clk``   flops                 330    102.9     128.3     main-6
+=============  ====================  =====  ========  ========  ======
+
+The macro clocks are tapped early on purpose, to give the register file's
+read data more time and its 50 ps input hold more margin, so the spread of
+136 ps on ``clk`` is not skew between registers that talk to each other. The
+flops alone spread 70.7 ps. The specification limits the delay to every flop
+and macro at 350 ps, to match the pick unit and the load-store unit.
+
+The port budgets count from the mean clock arrival at the block's registers.
+The core's tree must therefore deliver the edge at ``clk`` earlier than at
+the registers of the pick unit and the load-store unit by that mean, that is,
+balance the pin as a sink whose own delay is the mean. The models carry the
+tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each
+clock pin. A tree builder that balances the pin to the midpoint of those two
+arcs would aim 34 ps early at SS in the trial views (173.8 ps against a mean
+of 207.5 ps), because the early macro taps set the minimum, so the mean of
+section 4.3 is the figure to balance to. ``ring_clk`` has no such budget,
+because its ports have 4 ns.
+
+4. Port Timing
+==============
+
+4.1 Budgets
+-----------
+
+Sign-off holds the block to the port budgets of the specification (section
+12.2), with each input driven by ``BUFx2_ASAP7_75t_R``, each output loaded
+with 5 fF (10 fF on the ``lsu_*`` ports) and the delays counted from the mean
+clock arrival. The outside figure is what the core may use, and the inside
+figure what the block uses.
+
+==============  ===================================  =====  ========  ========
+Interface       Ports                                Dir    Outside   Inside
+==============  ===================================  =====  ========  ========
+issue           ``pick_*``                           in     530 ps    646 ps
+completion      ``cmpl_*``                           out    530 ps    646 ps
+load return     ``lsu_ld_*``                         both   590 ps    586 ps
+store data      ``lsu_st_*``                         out    590 ps    586 ps
+ring            ``ring_in_*``, ``ring_out_*``        both   4 ns      6 ns
+==============  ===================================  =====  ========  ========
+
+The scan ports have the issue figures on ``clk`` in ``func`` mode and 4 ns
+in ``shift`` mode. ``scan_out[7]`` is timed on ``ring_clk``, because chain 7
+ends in the ring domain.
+
+4.2 Timing models
+-----------------
+
+The Liberty models were written by OpenSTA from the routed database and its
+SPEF, one corner in each session, with the block's tree propagated. Each
+holds the following:
+
+- A setup and a hold check (``setup_rising``, ``hold_rising``) of every data
+  input against ``clk`` or ``ring_clk``, as scalars for a rising and a
+  falling input.
+- A ``rising_edge`` arc from the clock to every output, as a table over the
+  capacitance of the net outside.
+- ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both clock
+  pins, and the capacitance of every pin. ``VDD`` and ``VSS`` appear as input
+  pins without arcs or capacitance.
+
+The models are meant to be used as follows:
+
+- With propagated clocks at the top, the checks and arcs apply from the edge
+  at the block's clock pin, and they contain the block's tree.
+- With ideal clocks at the top, OpenSTA takes the late tree arc off every
+  late clock-to-output and the early tree arc off every early one, so the
+  outputs are timed as if launched by ideal registers. The input checks stay
+  as written. This was seen on the trial views.
+- The models hold no derate and no clock uncertainty. The writer sets aside
+  the SDC's derates, port delays and port loads, and its margins leave out
+  the uncertainty, so the core applies its own at its level.
+- The data inputs were driven by ``BUFx2_ASAP7_75t_R`` from the SDC, and
+  the checks include that cell's delay into the block's input net (3.5 ps at
+  ``pick_valid`` at SS in the trial views). The core's own driver is then
+  counted once more at the top.
+- The clock-to-output tables hold the late arrival only, and OpenSTA uses the
+  same figure for early paths. The early figure of the block is listed below
+  for hold checks at the receiver.
+- There is no arc from ``rst_n`` or ``ring_rst_n`` to the outputs, because
+  the clear arcs of the synchronizer flops are not timed. Those outputs fall
+  as soon as the reset pin falls.
+
+4.3 Model figures
+-----------------
+
+The worst figures of each port group are listed below at SS and FF. Setup
+and hold are the largest margins the model asks for, measured at the block's
+clock pin, so a negative setup allows data to arrive after the edge at the
+pin. "Out early" is the block's own earliest clock-to-output with no load
+outside, "Out late" the model's latest, and "At load" the model's latest
+with the SDC's load. Times are in ps.
+
+.. RELEASE: model figures from build/fgu/checks/views/views_groups_SS.tsv
+   and views_groups_FF.tsv of the release run.
+
+At SS (trial views, section 4.4) the figures are as follows.
+
+=============  =========  ========  =========  =========  =========  ========
+Group          Setup, ps  Hold, ps  Out early  Out late   At load    Cap, fF
+=============  =========  ========  =========  =========  =========  ========
+issue          78.2       104.5                                      2.27
+completion                          344.1      554.5      568.5      0.68
+load ready                          396.5      571.0      597.5      1.59
+load return    147.8      147.7                                      2.26
+store data                          351.0      638.6      665.5      0.93
+ring in        488.5      9.8                                        1.84
+ring out                            214.4      491.0      502.5      1.30
+scan in        -43.7      119.8                                      1.37
+scan out                            224.3      374.6      389.4      0.70
+resets         -74.3                                                 1.41
+=============  =========  ========  =========  =========  =========  ========
+
+At FF (trial views) the figures are as follows.
+
+=============  =========  ========  =========  =========  =========  ========
+Group          Setup, ps  Hold, ps  Out early  Out late   At load    Cap, fF
+=============  =========  ========  =========  =========  =========  ========
+issue          1.3        93.5                                       2.34
+completion                          209.2      317.8      324.3      0.68
+load ready                          232.7      317.3      329.5      1.59
+load return    32.2       112.1                                      2.33
+store data                          210.3      363.5      375.9      0.93
+ring in        234.9      23.5                                       1.92
+ring out                            122.3      272.1      278.5      1.30
+scan in        -58.8      94.3                                       1.45
+scan out                            129.1      226.1      232.7      0.70
+resets         -52.8                                                 1.48
+=============  =========  ========  =========  =========  =========  ========
+
+``scan_en`` has no check in ``func`` mode, where it is held at 0. The clock
+pins and the tree arcs are as follows, in ps, with the block's mean arrival
+at its registers taken midway between early and late at each register.
+
+=============  ======  ========  =========  =========  =========
+Clock          Corner  Cap, fF   Tree min   Tree max   Mean
+=============  ======  ========  =========  =========  =========
+``clk``        SS      13.66     111.4      236.2      207.5
+``clk``        FF      14.15     70.0       165.2      137.6
+``ring_clk``   SS      8.99      77.6       90.3       84.6
+``ring_clk``   FF      9.23      52.2       60.6       56.8
+=============  ======  ========  =========  =========  =========
+
+These trial figures carry no derate, and their parasitics were estimated
+from the global route, so they differ from those of sign-off.
+
+4.4 Read-back check
+-------------------
+
+``make check-views`` reads the abstract and each model back around a small
+top with one instance of the block, at SS and at FF, each corner in a session
+of its own. It fails on a missing file, an unread table row or figure line, a
+message from the LEF, Liberty or netlist reader, or a crash, and it checks
+the following:
+
+- Every port of the interface document is a pin of the abstract, of the model
+  and of the routed block, with the same direction, and none has others.
+- Every pin stands on the edge and layer of section 2.1, at the positions and
+  in the order given there, and the supply straps match section 2.2. The
+  abstract's pin shapes are those of the routed block.
+- Each model figure (setup and hold of each input, clock-to-output of each
+  output with no load and with the SDC's load, the tree arcs and every pin
+  capacitance) matches the routed block's own timing at the same corner, and
+  neither side has an arc that the other lacks.
+
+The block's own figures are timed on the routed database with the views'
+SPEF (``scripts/views_reference.tcl``). The SDC's derates, port delays and
+loads are removed there as the model writer removes them, and each input is
+launched from no clock at time 0. The model's figures are timed by OpenSTA at
+the top with propagated clocks. The two must agree within the following
+tolerances.
+
+=======================================  =======================================
+Figure                                   Tolerance
+=======================================  =======================================
+setup, hold, clock-to-output with no     1 ps
+load, tree arcs
+clock-to-output with the SDC's load      1 ps and half of what the load adds
+                                         in the block
+pin capacitance                          0.01 fF or 0.5%, whichever is larger
+pin position                             0.5 nm
+=======================================  =======================================
+
+Both sides time one database at one corner with one engine, so with no load
+outside they differ only by the model's printed precision (five decimals of
+a picosecond). The trial views agreed within 0.001 ps, and to the fourth
+decimal of a femtofarad in capacitance. A tolerance of 1 ps still catches a
+scaled arc long before it matters, since 1% of the shortest clock-to-output
+(133 ps at FF) is 1.3 ps. The SDC's load is lumped at the model's pin,
+whereas in the block it sits behind the resistance of the output wire, so
+the model adds more delay for it than the block does. In the trial
+views the excess was 4% to 36% of the load's own effect at SS (at most
+4.3 ps, ``lsu_ld_ready[0]`` at 10 fF) and 4% to 38% at FF, and always on the
+slow side. Half of the effect, plus 1 ps, allows for that and still fails a
+table that ignores the load or has the wrong slope.
+
+``make check-views-bad`` damages a copy of the SS model with
+``tests/cases/views_lost_arc.awk``, which drops the setup check of
+``pick_valid`` and slows the rising clock-to-output of ``cmpl_valid`` by 10%.
+It passes only when the check fails on both.
+
+The trial views were written by ``flow/views.tcl`` from a copy of the
+release build's global-route database (``6_1_grt.odb``, before detailed
+routing), with parasitics estimated from the global route in place of an
+extracted SPEF. The check passed on them at SS and FF, and the bad case
+failed with both damages found (52.7 ps off on ``cmpl_valid``).
+
+5. Resets and Ring
+==================
+
+Both resets are active low and asynchronous at the pin. Each passes through a
+two-flop synchronizer with an asynchronous clear in its own clock domain, so
+the core may drive them from any clock. The SDC bounds the paths from the
+reset pins to 1.176 ns with no hold check. The outputs that were loaded
+before a reset rose (``lsu_ld_ready``, ``cmpl_valid``, ``lsu_st_valid``,
+``ring_out_valid`` and their fields) are gated by the synchronized reset and
+go low as soon as the pin falls.
+
+=================  ============  ==============================================
+Reset              Domain        Outcome
+=================  ============  ==============================================
+``rst_n``          ``clk``       operations in flight are dropped, and the
+                                 register file and the configuration are kept
+``ring_rst_n``     ``ring_clk``  the ring registers return to 0, and the
+                                 counters keep their values
+=================  ============  ==============================================
+
+The first transfers accepted after each reset, and the outcome of either
+reset alone or of both, are given in the interface document (section 4.3).
+The ring node answers at node 2 (``RING_NODE``), forwards every other packet
+one ring cycle later, and has the 4 ns budgets of section 4.1.
+
+6. Scan
+=======
+
+The block holds eight scan chains, chain ``k`` from ``scan_in[k]`` to
+``scan_out[k]``. Every flop except those of the two reset synchronizers is a
+scan flop (``SDFH*``), and every clock gate passes the clock while
+``scan_en`` is high. Chain 7 runs through core-clock flops first and ends on
+the ring-domain flops behind a ``DLLx1`` lockup latch on the core clock,
+which holds the last core bit for half a cycle so that the ring clock can
+capture it when both clocks come from one source. No chain ends on the first
+stage of a synchronizer.
+
+.. RELEASE: chain lengths and shift figures from the release run.
+
+===================================  ====================================  ===================
+Figure                               Value                                 Run
+===================================  ====================================  ===================
+Chains                               8, of 420 and 421 flops               main-6
+Ring-domain flops at the end of      328, behind one lockup latch          release build,
+chain 7                                                                    global placement
+Shift cycles to pass all chains      621 in the shift simulation           main-6
+Shift setup slack at SS              +896 ps (10 ns period)                main-6
+Worst hold slack at FF               +7.1 ps, at the SI pin of             main-6
+                                     ``u_regfile.w2_data[9]_reg``
+===================================  ====================================  ===================
+
+``scan_en`` reaches about 3,300 pins (every scan flop and clock gate)
+through a buffer tree built by repair, and in the placement recorded in
+runs/scan_enable.rst it arrived at its farthest pin about 2.1 ns after the
+block pin. The flow gives its paths eight core cycles (9.4 ns), and sign-off
+holds it constant in each mode, so the tester must change ``scan_en`` only
+between shift and capture, and at least one shift period before the next
+active edge.
+
+7. Views
+========
+
+``make views`` writes the views from the final database into
+``build/fgu/views/``, each timing model in an OpenROAD session of its own.
+
+=================  =============================  ===========================  ========================
+File               View                           Corner or mode               Written by
+=================  =============================  ===========================  ========================
+``fgu.gds``        layout, macros as empty cells  none                         ``make final`` (KLayout)
+``fgu.lef``        abstract                       none                         ``flow/views.tcl``
+``fgu_SS.lib``     timing model                   SS, 0.63 V, 100 C            ``flow/views.tcl``
+``fgu_FF.lib``     timing model                   FF, 0.77 V, 0 C              ``flow/views.tcl``
+``fgu.v``          netlist, without fill and      none                         ``flow/final.tcl``
+                   taps
+``fgu.spef``       extracted parasitics           the extraction corner of     ``flow/extract.tcl``
+                                                  the kit's rule file
+``fgu.sdc``        constraints                    ``func``, with the tree      ``flow/views.tcl``
+                                                  propagated
+=================  =============================  ===========================  ========================
+
+``make check-views`` checks the abstract and both models (section 4.4). It is
+one of ``make checks`` and so runs in ``make signoff``.
+
+8. Estimates and Unchecked Items
+================================
+
+The following figures are estimates, or were not checked:
+
+- Power and IR drop rest on the typical-only register file view and on the
+  specification's added 1.5 mW per macro. The macro's paths at SS and FF use
+  the same typical view with a 10% derate.
+- The GDS has no layout for the six register file macros. DRC and LVS of the
+  block treat them as black boxes, so the core must merge their layout when
+  it exists.
+- The SPEF has one extraction corner, and both models were written with it.
+- The models hold no early clock-to-output, and no arc from the reset pins to
+  the outputs (section 4.2).
+- The read-back check compares the models with the block timed by the same
+  engine. It shows that the models are those of the routed block, not that
+  OpenSTA's model writer is right.
+- The read-back check has run on the trial views only. The loaded tolerance
+  was set from parasitics estimated from the global route, and the release
+  run's extracted SPEF may need it reviewed.
+- ``shift`` mode and TT have no timing model. Shift timing is judged by
+  sign-off on the block.
