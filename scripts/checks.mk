@@ -12,13 +12,14 @@ CHECKS_LOGS  := build/checks/logs
 checks_env = CHECK_DB=$(1) CHECK_SYNTH=$(CHECKS_SYNTH) CHECK_OUT=$(CHECKS_OUT) $(if $(CHECKS_SPEF),CHECK_SPEF=$(CHECKS_SPEF))
 
 .PHONY: checks checks-bad check-clock check-clock-bad check-stages check-stages-bad clone-list clone-list-bad \
-    check-four-state check-four-state-bad check-views check-views-bad check-whitebox check-whitebox-bad
+    check-four-state check-four-state-bad check-views check-views-bad check-whitebox check-whitebox-bad \
+    check-gm-carry check-gm-carry-bad
 
-checks: check-clock check-stages clone-list check-scan check-four-state check-whitebox check-views
+checks: check-clock check-stages clone-list check-scan check-four-state check-whitebox check-gm-carry check-views
 
 # Every target here must fail on its bad case.
 checks-bad: check-clock-bad check-stages-bad clone-list-bad check-scan-bad check-four-state-bad check-whitebox-bad \
-    check-views-bad
+    check-gm-carry-bad check-views-bad
 
 include scripts/scan_shift.mk
 
@@ -166,3 +167,20 @@ check-whitebox-bad:
 	    grep -q 'FAIL whitebox' $(WHITEBOX_DIR)/$$name.log || { echo "$$name was not caught"; exit 1; }; \
 	    echo "$$name caught: $$(grep -m1 'FAIL whitebox' $(WHITEBOX_DIR)/$$name.log)"; \
 	done
+
+# ============================================================================
+# GM lane carries tied low by synthesis
+# ============================================================================
+GM_CARRY_DIR := build/checks/gm_carry
+
+check-gm-carry: $(CHECKS_SYNTH)
+	@mkdir -p $(CHECKS_LOGS)
+	python3 scripts/check_gm_carry.py --netlist $(CHECKS_SYNTH) --work $(GM_CARRY_DIR) 2>&1 | tee $(CHECKS_LOGS)/gm_carry.log
+
+check-gm-carry-bad: $(CHECKS_SYNTH)
+	@mkdir -p $(CHECKS_LOGS) $(GM_CARRY_DIR)/bad
+	sed -f tests/cases/gm_carry_constant.sed rtl/fgu_gmul.v > $(GM_CARRY_DIR)/bad/fgu_gmul.v
+	! cmp -s rtl/fgu_gmul.v $(GM_CARRY_DIR)/bad/fgu_gmul.v
+	! python3 scripts/check_gm_carry.py --netlist $(CHECKS_SYNTH) --work $(GM_CARRY_DIR)/bad \
+	    --gmul $(GM_CARRY_DIR)/bad/fgu_gmul.v > $(CHECKS_LOGS)/gm_carry_constant.log 2>&1
+	grep -q 'fail  RTL: a model sets' $(CHECKS_LOGS)/gm_carry_constant.log
