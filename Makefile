@@ -181,7 +181,7 @@ $(VIEWS)/fgu.lef: $(STAMPS)/views.sha $(BUILD_DIR)/final.gds
 signoff: final views
 	status=0; \
 	$(SIGNOFF) run signoff/fgu.toml -j $(CORES) --out build/signoff-full --record -v || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 # The release bars leave nothing open.

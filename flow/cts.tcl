@@ -76,6 +76,91 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers \
 repair_clock_nets
 
 # ============================================================================
+# Long leaves
+# ============================================================================
+# The hold registers stand spread along the macro row, and the tree builder
+# gave some of their leaves 42 um of span and 91.7 ps of clock-pin slew at
+# TT, where sign-off allows 60 (run final-1). A smaller clustering diameter
+# or size gave more long leaves, not fewer. A leaf wider than leaf_span_limit
+# gets a second buffer of the same master on the same input net, and the
+# far half of its registers move to it, so the depth stays the same.
+set leaf_span_limit 25.0
+
+proc leaf_span {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+}
+
+# A half can still be too wide, so the split is repeated up to three times.
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set long_leaves {}
+    foreach net [$block getNets] {
+        set driver NULL
+        set sinks  {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+                lappend sinks [list $iterm {*}[$inst getLocation]]
+            }
+        }
+        if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]] || [llength $sinks] < 4} {
+            continue
+        }
+        if {[leaf_span $sinks] > $leaf_span_limit} {
+            lappend long_leaves [list $net $driver $sinks]
+        }
+    }
+
+    foreach leaf $long_leaves {
+        lassign $leaf net driver sinks
+        set span [leaf_span $sinks]
+        set box  [$net getTermBBox]
+        set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+        set sorted [lsort -integer -index $axis $sinks]
+        set half   [expr {[llength $sorted] / 2}]
+        set near   [lrange $sorted 0 [expr {$half - 1}]]
+        set far    [lrange $sorted $half end]
+
+        # The driver stays with the sinks on its own side
+        lassign [$driver getLocation] driver_x driver_y
+        set first_x [lindex $sorted 0 1]
+        set first_y [lindex $sorted 0 2]
+        set last_x  [lindex $sorted end 1]
+        set last_y  [lindex $sorted end 2]
+        if {abs($driver_x - $last_x) + abs($driver_y - $last_y) < abs($driver_x - $first_x) + abs($driver_y - $first_y)} {
+            lassign [list $far $near] near far
+        }
+
+        set name   "[$driver getName]_split$pass"
+        set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        set split_net [odb::dbNet_create $block "[$net getName]_split$pass"]
+        $split_net setSigType CLOCK
+        [$buffer findITerm Y] connect $split_net
+        set sum_x 0
+        set sum_y 0
+        foreach sink $far {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $split_net
+            incr sum_x [lindex $sink 1]
+            incr sum_y [lindex $sink 2]
+        }
+        $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $buffer setPlacementStatus PLACED
+        puts [format "long leaf %s: %.1f um, %d registers, %d moved to %s" [$net getName] $span \
+            [llength $sinks] [llength $far] $name]
+    }
+    puts "long leaves split in pass $pass: [llength $long_leaves]"
+    if {[llength $long_leaves] == 0} {
+        break
+    }
+}
+
+# ============================================================================
 # Legalize the tree
 # ============================================================================
 detailed_placement

@@ -58,13 +58,51 @@ global_route -end_incremental -congestion_report_file $build_dir/6_congestion_se
 # Scan enable after the last move
 # ============================================================================
 # The scan-enable tree is built with the clock tree, before the repairs above
-# move the register clones that hang on it. Its slew is repaired again on the
-# final placement, with scan_en free, because the case analysis hides the net
-# from repair.
+# move the register clones that hang on it. It is repaired again on the final
+# placement, with scan_en free, because the case analysis hides the net from
+# repair. One repair buffer of run final-1 drove 19 SE pins across 104 um and
+# reached 320 ps once routed, so its wires are now cut at 30 um as well. The
+# other nets are held, since their repair is done.
+proc scan_enable_nets {block} {
+    set found   {}
+    set pending [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $pending] > 0} {
+        set net     [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        dict set found [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set block [ord::get_db_block]
+set scan_enable_tree [scan_enable_nets $block]
+set held_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $scan_enable_tree [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+puts "scan enable tree: [dict size $scan_enable_tree] nets repaired, [llength $held_nets] held"
+
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -max_wire_length 30 -slew_margin 30 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/6_congestion_scan.rpt

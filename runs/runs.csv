@@ -42,3 +42,5 @@ main-6,sign-off (final),sign-off,10.1,0.0,7.1,,0,4958.2,38966,route_main6.rst
 synth-repeat,synthesis,,,,,,,4235.0,34878,synth_repeat.rst
 base-7,global route,global route,40.1,0.0,14.4,none,,,37348,fm_operand_alignment.rst
 align-1,global route,global route,40.7,0.0,14.8,none,,,36083,fm_operand_alignment.rst
+clean-a,sign-off,sign-off,16.3,0.0,7.0,none,0,4946.9,38632,clean_rebuild_957242c.rst
+final-1,sign-off,sign-off,16.7,0.0,8.6,none,0,4946.2,38642,clean_rebuild_4dc2e15.rst
