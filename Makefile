@@ -186,7 +186,7 @@ signoff: final views
 
 # The release bars leave nothing open.
 release: final views
-	$(SIGNOFF) run signoff/fgu.toml -j $(CORES) --out build/signoff-release --release --record -v
+	$(SIGNOFF) run signoff/fgu.toml -j $(CORES) --out build/signoff-release --release -v
 
 # ============================================================================
 # Checks

@@ -13,18 +13,14 @@ edge. The south edge has no pins. The behaviour at the ports is specified in
 the interface document, and this datasheet gives what the core needs to
 place, clock, power and time the block.
 
-Every figure names the run that made it. Run main-6 is the signed-off run on
-record (SIGNOFF PASS in both modes at SS, TT and FF, runs/route_main6.rst).
-Figures that the release run will replace are marked by a comment
-``RELEASE`` in the source of this document. Until then they are those of
-run main-6, or, where main-6 kept no record, those of the trial views of
-section 4.4.
+The figures of this datasheet are those of run final-2, the sign-off run of
+a clean checkout of commit fe5fde1 from which the views are released, unless
+a table or sentence names another run. Sign-off of final-2 ended open on one
+item, and the read-back check of section 4.4 failed on one output, so the
+block is not signed off. Both misses stand in signoff/pending.
 
-.. RELEASE: outline from the release run's fgu.lef.
-
-The pins and the outline are fixed at the floorplan. The figures of this
-section are those of the release build's floorplan, read from the abstract
-of the trial views (section 4.4), and the outline is as follows.
+The pins and the outline are fixed at the floorplan. The outline, read from
+the abstract of run final-2, is as follows.
 
 ===================================  ======================================
 Item                                 Value
@@ -35,11 +31,11 @@ Class                                ``BLOCK``
 Signal routing inside                M2 to M7
 Supply pins                          M7 straps (section 2.2)
 Obstructions                         M1 to M7 and the threshold implant
-                                     layers, from y = 2.137 um to the top
+                                     layers, from y = 2.029 um to the top
 Free for the core over the block     M8 and M9
 ===================================  ======================================
 
-The strip below y = 2.137 um holds no shape of the block. The register file
+The strip below y = 2.029 um holds no shape of the block. The register file
 macro ``fakeregfile_64x64`` has no layout in the kit, so its six instances
 are empty cells in the GDS, covered by the obstructions above.
 
@@ -58,8 +54,6 @@ The pins stand as follows, by edge and in order along it. The positions are
 those of the first and last pin centre of each port, measured from the
 block's south-west corner (x on the north edge, y on the east and west
 edges).
-
-.. RELEASE: pin positions from the release run's fgu.lef.
 
 ======  =====  ======================  ====  =========  =========
 Edge    Layer  Port                    Pins  First, um  Last, um
@@ -108,8 +102,6 @@ The block's supply pins are its M7 straps, which run north to south over the
 core from y = 2.151 to 82.899 um. The core's grid must connect to every strap
 from M8. The straps are given below by the centres of the first and last.
 
-.. RELEASE: strap positions from the release run's fgu.lef.
-
 ====  =====  ======  =========  =========  =========  =========
 Net   Layer  Straps  Width, um  First, um  Last, um   Pitch, um
 ====  =====  ======  =========  =========  =========  =========
@@ -126,15 +118,16 @@ macro has a typical view only and no layout. Its power is the Liberty view's
 1.345 pJ per clock edge plus the specification's 1.5 mW per macro, and its
 current enters the grid at its pins with no layout beneath them.
 
-.. RELEASE: power and IR drop from the release sign-off run.
+The sign-off run gave the following figures.
 
-===================================  ===========================  ======
+===================================  ===========================  =======
 Figure                               Value                        Run
-===================================  ===========================  ======
-Power on the workload, estimate      28.1 mW, 20.2 mW in macros   main-6
-Static IR drop, estimate             0.73% (5.1 mV)               main-6
+===================================  ===========================  =======
+Power on the workload, estimate      28.4 mW, 20.2 mW in macros   final-2
+Static IR drop on VSS, estimate      0.70% (4.9 mV)               final-2
+Static IR drop on VDD, estimate      0.69% (4.85 mV)              final-2
 Limit of the specification           3% on each rail
-===================================  ===========================  ======
+===================================  ===========================  =======
 
 The drop was taken with the block's M7 straps as ideal supplies. The core's
 grid adds its own drop from its bumps to the straps, and the two add, so the
@@ -165,24 +158,23 @@ buffer and wire (section 4.3).
 -------------------
 
 The delay from each clock pin to its sinks was measured on the routed
-database of run main-6 at SS with the SDC's 5% derates
-(``scripts/clock_report.tcl``), as the late arrival (maximum) and the early
-arrival (minimum) at each sink.
+database of run final-2 at SS with the SDC's 5% derates and parasitics
+extracted from the routing (``scripts/clock_report.tcl``), as the late
+arrival (maximum) and the early arrival (minimum) at each sink. The figures
+are as follows.
 
-.. RELEASE: insertion delay from scripts/clock_report.tcl on the release run.
-
-=============  ====================  =====  ========  ========  ======
+=============  ====================  =====  ========  ========  =======
 Clock          Sinks                 Count  Min, ps   Max, ps   Run
-=============  ====================  =====  ========  ========  ======
-``clk``        flops                 3038   222.5     293.2     main-6
-``clk``        macro clock pins      12     157.0     222.7     main-6
-``ring_clk``   flops                 330    102.9     128.3     main-6
-=============  ====================  =====  ========  ========  ======
+=============  ====================  =====  ========  ========  =======
+``clk``        flops                 3056   214.5     303.6     final-2
+``clk``        macro clock pins      12     149.7     218.3     final-2
+``ring_clk``   flops                 330    109.5     131.1     final-2
+=============  ====================  =====  ========  ========  =======
 
 The macro clocks are tapped early on purpose, to give the register file's
 read data more time and its 50 ps input hold more margin, so the spread of
-136 ps on ``clk`` is not skew between registers that talk to each other. The
-flops alone spread 70.7 ps. The specification limits the delay to every flop
+153.9 ps on ``clk`` is not skew between registers that talk to each other.
+The flops alone spread 89.2 ps. The specification limits the delay to every flop
 and macro at 350 ps, to match the pick unit and the load-store unit.
 
 The port budgets count from the mean clock arrival at the block's registers.
@@ -191,8 +183,8 @@ the registers of the pick unit and the load-store unit by that mean, that is,
 balance the pin as a sink whose own delay is the mean. The models carry the
 tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each
 clock pin. A tree builder that balances the pin to the midpoint of those two
-arcs would aim 34 ps early at SS in the trial views (173.8 ps against a mean
-of 207.5 ps), because the early macro taps set the minimum, so the mean of
+arcs would aim 31 ps early at SS (175.1 ps against a mean of 206.0 ps),
+because the early macro taps set the minimum, so the mean of
 section 4.3 is the figure to balance to. ``ring_clk`` has no such budget,
 because its ports have 4 ns.
 
@@ -270,58 +262,58 @@ pin. "Out early" is the block's own earliest clock-to-output with no load
 outside, "Out late" the model's latest, and "At load" the model's latest
 with the SDC's load. Times are in ps.
 
-.. RELEASE: model figures from build/fgu/checks/views/views_groups_SS.tsv
-   and views_groups_FF.tsv of the release run.
-
-At SS (trial views, section 4.4) the figures are as follows.
+At SS the figures of run final-2 are as follows.
 
 =============  =========  ========  =========  =========  =========  ========
 Group          Setup, ps  Hold, ps  Out early  Out late   At load    Cap, fF
 =============  =========  ========  =========  =========  =========  ========
-issue          78.2       104.5                                      2.27
-completion                          344.1      554.5      568.5      0.68
-load ready                          396.5      571.0      597.5      1.59
-load return    147.8      147.7                                      2.26
-store data                          351.0      638.6      665.5      0.93
-ring in        488.5      9.8                                        1.84
-ring out                            214.4      491.0      502.5      1.30
-scan in        -43.7      119.8                                      1.37
-scan out                            224.3      374.6      389.4      0.70
-resets         -74.3                                                 1.41
+issue          78.4       96.4                                       1.98
+completion                          310.3      551.1      565.0      0.50
+load ready                          390.6      563.9      587.5      1.69
+load return    147.0      132.5                                      2.51
+store data                          346.3      587.0      613.8      0.83
+ring in        450.0      9.6                                        1.78
+ring out                            210.0      455.7      467.5      2.02
+scan in        -29.5      90.0                                       1.17
+scan enable                                                          0.86
+scan out                            222.2      354.7      369.3      0.57
+resets         -73.2                                                 1.18
 =============  =========  ========  =========  =========  =========  ========
 
-At FF (trial views) the figures are as follows.
+At FF the figures of run final-2 are as follows.
 
 =============  =========  ========  =========  =========  =========  ========
 Group          Setup, ps  Hold, ps  Out early  Out late   At load    Cap, fF
 =============  =========  ========  =========  =========  =========  ========
-issue          1.3        93.5                                       2.34
-completion                          209.2      317.8      324.3      0.68
-load ready                          232.7      317.3      329.5      1.59
-load return    32.2       112.1                                      2.33
-store data                          210.3      363.5      375.9      0.93
-ring in        234.9      23.5                                       1.92
-ring out                            122.3      272.1      278.5      1.30
-scan in        -58.8      94.3                                       1.45
-scan out                            129.1      226.1      232.7      0.70
-resets         -52.8                                                 1.48
+issue          3.4        81.4                                       2.05
+completion                          188.4      308.8      315.4      0.50
+load ready                          226.3      315.1      326.5      1.69
+load return    39.0       99.1                                       2.58
+store data                          207.1      358.5      370.9      0.83
+ring in        216.5      21.8                                       1.86
+ring out                            118.7      244.4      250.5      2.02
+scan in        -49.2      83.8                                       1.24
+scan enable                                                          0.93
+scan out                            127.8      215.8      222.3      0.57
+resets         -51.4                                                 1.25
 =============  =========  ========  =========  =========  =========  ========
 
 ``scan_en`` has no check in ``func`` mode, where it is held at 0. The clock
-pins and the tree arcs are as follows, in ps, with the block's mean arrival
-at its registers taken midway between early and late at each register.
+pins and the tree arcs of run final-2 are as follows, in ps, with the
+block's mean arrival at its registers taken midway between early and late at
+each register.
 
 =============  ======  ========  =========  =========  =========
 Clock          Corner  Cap, fF   Tree min   Tree max   Mean
 =============  ======  ========  =========  =========  =========
-``clk``        SS      13.66     111.4      236.2      207.5
-``clk``        FF      14.15     70.0       165.2      137.6
-``ring_clk``   SS      8.99      77.6       90.3       84.6
-``ring_clk``   FF      9.23      52.2       60.6       56.8
+``clk``        SS      10.94     110.3      239.8      206.0
+``clk``        FF      11.44     71.9       166.2      136.3
+``ring_clk``   SS      7.70      79.0       87.5       82.9
+``ring_clk``   FF      7.94      52.5       58.7       55.4
 =============  ======  ========  =========  =========  =========
 
-These trial figures carry no derate, and their parasitics were estimated
-from the global route, so they differ from those of sign-off.
+The models carry no derate, so these figures differ from the insertion
+delays of section 3.2, which were timed with the SDC's 5% derates.
 
 4.4 Read-back check
 -------------------
@@ -362,27 +354,48 @@ pin position                             0.5 nm
 
 Both sides time one database at one corner with one engine, so with no load
 outside they differ only by the model's printed precision (five decimals of
-a picosecond). The trial views agreed within 0.001 ps, and to the fourth
+a picosecond). In run final-2 they agreed within 0.001 ps, and to the fourth
 decimal of a femtofarad in capacitance. A tolerance of 1 ps still catches a
 scaled arc long before it matters, since 1% of the shortest clock-to-output
-(133 ps at FF) is 1.3 ps. The SDC's load is lumped at the model's pin,
+(131 ps at FF) is 1.3 ps. The SDC's load is lumped at the model's pin,
 whereas in the block it sits behind the resistance of the output wire, so
-the model adds more delay for it than the block does. In the trial
-views the excess was 4% to 36% of the load's own effect at SS (at most
-4.3 ps, ``lsu_ld_ready[0]`` at 10 fF) and 4% to 38% at FF, and always on the
-slow side. Half of the effect, plus 1 ps, allows for that and still fails a
-table that ignores the load or has the wrong slope.
+the model adds more delay for it than the block does. In run final-2 the
+excess was 2% to 72% of the load's own effect at SS and 2% to 81% at FF,
+and always on the slow side. Half of the effect, plus 1 ps, allows for most
+of that and still fails a table that ignores the load or has the wrong
+slope.
+
+The tolerances were first set on the trial views, which ``flow/views.tcl``
+wrote from a copy of the global-route database of the same floorplan
+(``6_1_grt.odb``, before detailed routing), with parasitics estimated from
+the global route in place of an extracted SPEF. There the excess was 4% to
+36% of the load's effect at SS and 4% to 38% at FF, the check passed at both
+corners, and the bad case below failed with both damages found (52.7 ps off
+on ``cmpl_valid``).
+
+On the views of run final-2 the check passed every figure at both corners
+except the loaded clock-to-output of ``ring_out_data[5]``, so the check
+fails on the release views. The miss stands in the project's pending list
+(signoff/pending, key ``check_views``) and is as follows, in ps.
+
+======  ======  ===========  =========  =========  ======  ======
+Corner  Edge    Block, no    Block at   Model at   Off     Bar
+                load         load       load
+======  ======  ===========  =========  =========  ======  ======
+SS      rise    331.3        339.1      344.7      5.6     4.9
+SS      fall    345.8        352.3      356.8      4.5     4.3
+FF      rise    181.7        185.2      187.9      2.8     2.7
+======  ======  ===========  =========  =========  ======  ======
+
+The model is the slower side, so a top timed with it sees this output later
+than the block drives it, by at most 5.6 ps against the 4 ns budget of the
+ring ports. The falling edge at FF passed. The stated tolerance is kept.
 
 ``make check-views-bad`` damages a copy of the SS model with
 ``tests/cases/views_lost_arc.awk``, which drops the setup check of
 ``pick_valid`` and slows the rising clock-to-output of ``cmpl_valid`` by 10%.
-It passes only when the check fails on both.
-
-The trial views were written by ``flow/views.tcl`` from a copy of the
-release build's global-route database (``6_1_grt.odb``, before detailed
-routing), with parasitics estimated from the global route in place of an
-extracted SPEF. The check passed on them at SS and FF, and the bad case
-failed with both damages found (52.7 ps off on ``cmpl_valid``).
+It passes only when the check fails on both. It was run on the trial views
+and not in run final-2.
 
 5. Resets and Ring
 ==================
@@ -421,27 +434,33 @@ which holds the last core bit for half a cycle so that the ring clock can
 capture it when both clocks come from one source. No chain ends on the first
 stage of a synchronizer.
 
-.. RELEASE: chain lengths and shift figures from the release run.
+The scan figures of run final-2 are as follows.
 
-===================================  ====================================  ===================
+===================================  ====================================  =======
 Figure                               Value                                 Run
-===================================  ====================================  ===================
-Chains                               8, of 420 and 421 flops               main-6
-Ring-domain flops at the end of      328, behind one lockup latch          release build,
-chain 7                                                                    global placement
-Shift cycles to pass all chains      621 in the shift simulation           main-6
-Shift setup slack at SS              +896 ps (10 ns period)                main-6
-Worst hold slack at FF               +7.1 ps, at the SI pin of             main-6
-                                     ``u_regfile.w2_data[9]_reg``
-===================================  ====================================  ===================
+===================================  ====================================  =======
+Chains                               8, of 423 flops (chains 0 to 5) and   final-2
+                                     422 flops (chains 6 and 7)
+Ring-domain flops at the end of      328, behind one lockup latch          final-2
+chain 7
+Shift cycles to pass all chains      623 in the shift simulation           final-2
+Shift setup slack at SS              +894.6 ps (10 ns period)              final-2
+Worst hold slack at FF               +8.1 ps, at the SI pin of             final-2
+                                     ``u_bypass.opb_r_fm[39]_reg``, from
+                                     ``u_fmul.fm_x2_pp_sum[260]_reg``
+Worst slew at an SE pin, SS          83.9 ps, against the flow's own       final-2
+                                     288 ps (90% of the kit's 320 ps)
+===================================  ====================================  =======
 
-``scan_en`` reaches about 3,300 pins (every scan flop and clock gate)
-through a buffer tree built by repair, and in the placement recorded in
-runs/scan_enable.rst it arrived at its farthest pin about 2.1 ns after the
-block pin. The flow gives its paths eight core cycles (9.4 ns), and sign-off
-holds it constant in each mode, so the tester must change ``scan_en`` only
-between shift and capture, and at least one shift period before the next
-active edge.
+``scan_en`` reaches 3,414 SE pins (every scan flop and clock gate) through a
+buffer tree that is repaired at global routing, with its wires cut at 30 um.
+Timed by OpenSTA on the final database and SPEF of run final-2 at SS with the
+SDC's derates, it arrives at the latest scan flop
+(``u_fmul.fm_x4_fraction_up[40]_reg``) about 1.65 ns after the block pin.
+The flow gives its paths eight core cycles (9.4 ns), and sign-off holds it
+constant in each mode, so the tester must change ``scan_en`` only between
+shift and capture, and at least one shift period before the next active
+edge.
 
 7. Views
 ========
@@ -484,8 +503,10 @@ The following figures are estimates, or were not checked:
 - The read-back check compares the models with the block timed by the same
   engine. It shows that the models are those of the routed block, not that
   OpenSTA's model writer is right.
-- The read-back check has run on the trial views only. The loaded tolerance
-  was set from parasitics estimated from the global route, and the release
-  run's extracted SPEF may need it reviewed.
+- The read-back check fails on the views of run final-2 at one output
+  (``ring_out_data[5]``, loaded clock-to-output, model up to 5.6 ps slower
+  than the block at SS), which stands in the pending list (section 4.4).
+  Every other figure of both models passed. The bad case was run on the
+  trial views only.
 - ``shift`` mode and TT have no timing model. Shift timing is judged by
   sign-off on the block.

@@ -393,18 +393,40 @@ the FP adder
 The white-box runs count in neither the coverage nor the mutant figures of
 sign-off, so the survivors of section 4.1 stay survivors there.
 
+4.3 Equivalence of the netlist
+------------------------------
+
+Sign-off's ``rtl`` check proves the final netlist against the RTL point by
+point. In the clean rebuilds of commits 957242c, 4dc2e15 and fe5fde1 it left
+the lane-top carries ``gm_x2_mul_carry[15]``, ``[31]`` and ``[63]`` undecided
+(and ``[47]`` in the seed 2 draw), because synthesis ties those four flops
+low and the check's proof of the RTL side stops at 100 conflicts. It then
+fell back on random runs, and the default draw reported 24 registers of
+``u_gmul`` different in cycle 701, all of them registers whose next state
+the same check proved equal. The seed 2 draw found none. A proved register
+can only differ one cycle after some other register does, and none was
+reported before cycle 701, so the item is held to be a fault of the command
+and stands in the pending list with that reason.
+
+``scripts/check_gm_carry.py`` (``make check-gm-carry``) stands in for it. It
+proves with ``yosys sat`` that the four carries of the RTL are 0 for every
+operand, which takes about a second, and finds the four flops of the
+synthesized netlist on a TIELO net. Sign-off's ``equiv`` check proved the
+final netlist equal to the synthesized one. The bad case adds 2^22 to the
+correction row of the RTL in a copy, and the proof then fails.
+
 5. Not Run
 ==========
 
-The runs of section 3 were made on the RTL only. Sign-off's ``gatesim`` check
-ran in the whole sign-off run of main-6 (runs/route_main6.rst, section 10) and
-passed. It ran the eight runs of section 2.1 on the synthesized netlist and on
-the final netlist, each from three random starts and from all ones, with the
-kit's cells taken from Liberty without delay and with ``scan_en`` held at 0.
-Those netlists were built from the RTL before the FM operand alignment moved
-into R, so no gate-level run has been made of the RTL of section 3. No
-gate-level run with delays was made, and timing rests on static analysis
-alone.
+The runs of section 3 were made on the RTL only. The whole sign-off run of
+run final-2 (the clean rebuild of commit fe5fde1, with the RTL of section 3)
+ran sign-off's ``gatesim`` check, which passed 16 of 16 items. It ran the
+eight runs of section 2.1 on the synthesized netlist and on the final
+netlist, each from three random starts and from all ones, with the kit's
+cells taken from Liberty without delay and with ``scan_en`` held at 0. The
+same run repeated the bench, coverage and mutants of section 3.1 with the
+same figures. No gate-level run with delays was made, and timing rests on
+static analysis alone.
 
 The project's own scripts run in ``make checks``. The scan shift simulation
 (scripts/scan_shift_tb.sv) runs the final netlist in Icarus with ``scan_en``
@@ -416,11 +438,8 @@ multiplier stage's clock gate. The four-state simulation
 resets, with loads, operations of every pipe, an unknown opcode and ring
 packets. It fails when ``cmpl_*``, ``lsu_ld_ready``, ``lsu_st_*`` or
 ``ring_out_*`` is unknown after reset or a valid never rises. Its bad input removes the reset of
-the ring control register. Both passed on the database of main-6, the scan
-shift through 8 chains in 621 shift cycles, and each failed on its bad input
-(runs/route_main6.rst, section 10). The four-state simulation was run again on
-the RTL of section 3 and passed, and its bad input failed with 66 unknown or
-unexercised outputs. The scan shift has not been run on a netlist of that RTL.
+the ring control register. Both passed in run final-2, the scan shift through 8 chains in 623 shift
+cycles, and each failed on its bad input when ``make checks-bad`` was run.
 
 The white-box testbench runs on the RTL alone, because the hierarchical names
 that it writes and reads do not exist in the flat netlists. Sign-off does not

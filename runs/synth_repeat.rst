@@ -136,12 +136,22 @@ same power grid, at 8 threads, then gave byte-identical databases::
    f0d4dc77cc01464e27e0c5db745e7fa9  gprep/gp1/4_1_place_gp.odb
    f0d4dc77cc01464e27e0c5db745e7fa9  gprep/gp2/4_1_place_gp.odb
 
+Commit fe5fde1 was then built from two fresh clones at different paths
+(``/work/clean-final``, the final clean rebuild, and
+``repeat2/other/depth/clone`` in the build cache) through placement repair,
+at the pinned 8 threads. Every file compared was byte-identical::
+
+   545beedca142...  1_synth.v
+   b40f27515499...  2_floorplan.odb
+   900f7af237ac...  3_pdn.odb
+   6f617f0bd76e...  4_1_place_gp.odb
+   46b05cbbdbd4...  4_place.odb
+
 7. Not checked
 --------------
 
-- The stages after global placement were compared only through placement
-  repair, and only before the clone step was fixed. Their repeatability at
-  the pinned thread counts rests on the whole clean rebuild.
+- The stages after placement repair were not built twice from one commit,
+  so the clock tree, routing and ECO were not shown to repeat byte for byte.
 - The netlists before and after the change were compared by their reports
   and their counts of each cell type, not by an equivalence check.
 - The run time with the full thread pool on an idle machine was not
