@@ -60,6 +60,13 @@ The lock check passed. The own checks passed but one::
    FAIL  loaded_clock_to_output ring_out_data[5] ring_clk/rise rise: model 187.933, block 185.151, off by 2.782
    FAIL check_views FF: 1 failed
 
+``make -k checks-bad`` was run afterwards in the same clone and ended with
+status 0, so every own check failed on its bad input: the clock report on
+the placed database, on half the cells in SLVT and without the scan-enable
+tree, the stage table, the clone list, the scan shift, the four-state
+simulation, the five white-box cases, the GM carry proof and the views
+(``cmpl_valid`` 52.2 ps off, ``pick_valid`` setup missing).
+
 4. Diagnosis
 ------------
 

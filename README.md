@@ -24,13 +24,14 @@ stage from synthesis to GDS, the views, the whole sign-off run and the own
 scripts. Sign-off ended in SIGNOFF OPEN, with 27 checks passed, none failed
 and one item open, in both modes at SS, TT and FF. The lock check passed.
 Every own script passed but the read-back of the views, which found one
-output slower in the model than in the block. Both open items stand in
+output slower in the model than in the block, and every own script failed
+on its bad input (`make checks-bad`, run afterwards on the same database). Both open items stand in
 signoff/pending:
 
 | item | figure | cause |
 |---|---|---|
 | `fgu:rtl:random` | registers of u_gmul reported different all in one cycle of the random runs (24 in the default draw, 45 in the release run's draw, none with seed 2) | a fault of the command: its proof leaves 3 of 11,148 compare points undecided (`gm_x2_mul_carry[15]`, `[31]`, `[63]`, which synthesis ties low), and the random runs then report differences in registers that the same check proved equal. `make check-gm-carry` proves those carries 0 in the RTL and finds them tied low in the netlist, and stands in for the item |
-| `check_views` | `ring_out_data[5]`: model 5.6 ps (SS) and 2.8 ps (FF) slower than the block at the SDC's 5 fF load, where the bar is 1 ps plus half of the load's own 7.8 ps | the model lumps the output load at its pin; every other figure of both models is within its tolerance (doc/integration.rst, section 4.4) |
+| `check_views` | `ring_out_data[5]`: model 5.6 ps (SS) and 2.8 ps (FF) slower than the block at the SDC's 5 fF load, where the bar is 1 ps plus half of the load's own 7.8 ps | not established; the model is the slower side, this output has the largest pin capacitance of the outputs (2.0 fF), and every other figure of both models is within its tolerance (doc/integration.rst, section 4.4) |
 
 Routed setup before the ECO was +14.2 ps, so the ECO made no threshold swap.
 The earlier clean rebuilds of this session are recorded in
@@ -47,13 +48,18 @@ Known weaknesses:
   register.
 - The register file macro has only a typical view and no layout, so power,
   IR drop and the figures on its paths are estimates.
+- Sign-off's mutant figures keep the survivors that only the white-box runs
+  catch, because its bench may not reach inside the block
+  (doc/verification.rst, section 4).
 - The placed count is 39,000 cells against the planned 48,000, because the
   synthesized netlist came out at 35,190 cells, and no logic is added to
   reach a size.
 
 ## Release 1.0
 
-Release 1.0 is commit fe5fde1 with its documents. It is **not signed off**:
+Release 1.0 is built from commit fe5fde1. The commits after it change only
+the release target's recipe, the reasons in the pending list, the documents
+and the records. It is **not signed off**:
 it is released from the database of run final-2, the best routed database,
 with the two open items above. The release run (`make release`, the release bars, nothing open) on that
 database ended in SIGNOFF FAIL with 28 checks passed, on the open rtl item
