@@ -84,9 +84,9 @@ exceed it on this output alone. The tolerance was not widened after the
 fact. The miss stands in signoff/pending under ``check_views`` with its
 figures, and doc/integration.rst states it.
 
-5. Not checked
---------------
+5. Repeat
+---------
 
-The stages after placement repair were not built twice from this commit
-when this record was written, so routing and the ECO are not shown to
-repeat byte for byte.
+A second clone of fe5fde1 at another path, built through ``make final``,
+gave byte-identical databases at every stage and an identical final
+netlist (runs/synth_repeat.rst).

@@ -44,6 +44,6 @@ base-7,global route,global route,40.1,0.0,14.4,none,,,37348,fm_operand_alignment
 align-1,global route,global route,40.7,0.0,14.8,none,,,36083,fm_operand_alignment.rst
 clean-a,sign-off,sign-off,16.3,0.0,7.0,none,0,4946.9,38632,clean_rebuild_957242c.rst
 final-1,sign-off,sign-off,16.7,0.0,8.6,none,0,4946.2,38642,clean_rebuild_4dc2e15.rst
-repeat-fe5fde1,placement repair,placement,,,,,,,,synth_repeat.rst
+repeat-fe5fde1,final (second clone of fe5fde1),sign-off,14.2,0.0,8.1,none,0,4999.0,39000,synth_repeat.rst
 final-2,sign-off,sign-off,14.2,0.0,8.1,none,0,4999.0,39000,clean_rebuild_fe5fde1.rst
 release-1.0,release run,sign-off,14.2,0.0,8.1,none,0,4999.0,39000,release_1_0.txt

@@ -1,5 +1,5 @@
-Repeatable synthesis and placement
-==================================
+Repeatable build
+================
 
 1. Run
 ------
@@ -147,11 +147,27 @@ at the pinned 8 threads. Every file compared was byte-identical::
    6f617f0bd76e...  4_1_place_gp.odb
    46b05cbbdbd4...  4_place.odb
 
+The second clone was then taken on through ``make final``, and its files
+were compared with those of final-2 (the first clone)::
+
+   129f10877fc5...  5_cts.odb              identical
+   46a6c00e5649...  6_1_grt.odb            identical
+   0b9000429849...  6_route.odb            identical
+   0b9000429849...  7_eco.odb              identical (the ECO changed nothing)
+   fb660b92e32d...  final.odb              identical
+   074b6e5e73f0...  final.v                identical
+   a55a3a5868fa...  final.def              identical
+   6_route.spef     differs in its *DATE line alone
+   final.gds        differs in the dates of its 171 library and structure
+                    headers alone; identical with those set to zero
+
+A third clone, in CI's checkout with an empty HOME, gave the same
+``4_1_place_gp.odb``.
+
 7. Not checked
 --------------
 
-- The stages after placement repair were not built twice from one commit,
-  so the clock tree, routing and ECO were not shown to repeat byte for byte.
+- Routing at another thread count than the pinned 14 was not compared.
 - The netlists before and after the change were compared by their reports
   and their counts of each cell type, not by an equivalence check.
 - The run time with the full thread pool on an idle machine was not

@@ -37,10 +37,10 @@ Routed setup before the ECO was +14.2 ps, so the ECO made no threshold swap.
 The earlier clean rebuilds of this session are recorded in
 runs/clean_rebuild_957242c.rst and runs/clean_rebuild_4dc2e15.rst.
 
-Synthesis and placement repeat byte for byte: two clones of fe5fde1 at
-different paths gave identical netlists and identical databases through
-placement repair at the pinned 8 threads (runs/synth_repeat.rst). The later
-stages were not built twice.
+The build repeats byte for byte: two clones of fe5fde1 at different paths
+gave identical netlists and identical databases at every stage through the
+final database at the pinned thread counts, and SPEF and GDS that differ in
+their dates alone (runs/synth_repeat.rst).
 
 Known weaknesses:
 
