@@ -554,6 +554,11 @@ lockup latch, and no chain ends on the first stage of a synchronizer. In
 ``shift`` mode both clocks run at 10 ns with ``scan_en`` high. With about 4,500
 flops (estimate) a chain holds about 560.
 
+``scan_en`` reaches every scan flop and clock gate (3,414 SE pins) through a
+buffer tree. The tree is repaired after the last placement change with its
+wires cut at 30 um, and every SE pin must keep a tenth of the kit's 320 ps
+transition limit in hand in ``shift`` mode.
+
 11. Floorplan
 =============
 
@@ -768,6 +773,12 @@ Margin to 350 ps                                 75
 
 The margin covers the 5% derate (14 ps) and the imbalance between levels. The
 clock slew at each register pin must stay within 60 ps at the typical corner.
+The hold registers and the write registers of the row are spread along the
+macro row, so a leaf of their gated clocks can span 40 um or more, which
+gave 92 ps at TT in one run. A leaf whose registers span more than 25 um
+therefore gets a second buffer on the same input net after the tree is
+built, and the far half of its registers move to it, so the depth of the
+tree does not change.
 SLVT is limited to 25% of the cells, and the clock tree and its gates are
 counted in that share.
 
