@@ -387,9 +387,17 @@ SS      fall    345.8        352.3      356.8      4.5     4.3
 FF      rise    181.7        185.2      187.9      2.8     2.7
 ======  ======  ===========  =========  =========  ======  ======
 
-The model is the slower side, so a top timed with it sees this output later
-than the block drives it, by at most 5.6 ps against the 4 ns budget of the
-ring ports. The falling edge at FF passed. The stated tolerance is kept.
+The model's table of this arc is indexed by the whole load at the pin, the
+pin's own 2.017 fF of output wire included, and at no load it reproduces the
+block exactly (331.3 ps at 2.017 fF). At 7.017 fF it gives 344.7 ps,
+because the table lumps every load at the driver and cannot hold the
+resistance of the output wire, behind which the block sees the outer 5 fF.
+Across all outputs the excess follows the pin's own capacitance
+(correlation 0.93 at SS), so the outputs with the longest wires inside the
+block are hit hardest. The model is the slower side, so a top timed with it
+sees this output later than the block drives it, by at most 5.6 ps against
+the 4 ns budget of the ring ports. The falling edge at FF passed. The stated
+tolerance is kept.
 
 ``make check-views-bad`` damages a copy of the SS model with
 ``tests/cases/views_lost_arc.awk``, which drops the setup check of

@@ -31,7 +31,7 @@ signoff/pending:
 | item | figure | cause |
 |---|---|---|
 | `fgu:rtl:random` | registers of u_gmul reported different all in one cycle of the random runs (24 in the default draw, 45 in the release run's draw, none with seed 2) | a fault of the command: its proof leaves 3 of 11,148 compare points undecided (`gm_x2_mul_carry[15]`, `[31]`, `[63]`, which synthesis ties low), and the random runs then report differences in registers that the same check proved equal. `make check-gm-carry` proves those carries 0 in the RTL and finds them tied low in the netlist, and stands in for the item |
-| `check_views` | `ring_out_data[5]`: model 5.6 ps (SS) and 2.8 ps (FF) slower than the block at the SDC's 5 fF load, where the bar is 1 ps plus half of the load's own 7.8 ps | not established; the model is the slower side, this output has the largest pin capacitance of the outputs (2.0 fF), and every other figure of both models is within its tolerance (doc/integration.rst, section 4.4) |
+| `check_views` | `ring_out_data[5]`: model 5.6 ps (SS) and 2.8 ps (FF) slower than the block at the SDC's 5 fF load, where the bar is 1 ps plus half of the load's own 7.8 ps | the model's tables lump every load at the driver and cannot hold the resistance of the output wire; this output has the longest (2.0 fF, the largest pin capacitance), the excess follows pin capacitance across all outputs, the model is the slower side, and every other figure of both models is within its tolerance (doc/integration.rst, section 4.4) |
 
 Routed setup before the ECO was +14.2 ps, so the ECO made no threshold swap.
 The earlier clean rebuilds of this session are recorded in
