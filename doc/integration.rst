@@ -47,8 +47,10 @@ are empty cells in the GDS, covered by the obstructions above.
 
 Signal pins are rectangles of 0.024 x 0.084 um on the block edge. North pins
 are on M5 and east and west pins on M4, at a pitch of 0.096 um within each
-group. Within a bus the bits stand in bit order, bit 0 first, from west to
-east on the north edge and from south to north on the east and west edges.
+group, except the ring's, at 0.384 um, so that each ring output's port
+buffer stands beside its pin (section 4.4). Within a bus the bits stand in
+bit order, bit 0 first, from west to east on the north edge and from south
+to north on the east and west edges.
 
 The pins stand as follows, by edge and in order along it. The positions are
 those of the first and last pin centre of each port, measured from the
@@ -84,12 +86,12 @@ East    M4     ``lsu_ld_valid``        1     51.276     51.276
 West    M4     ``scan_en``             1     39.276     39.276
 West    M4     ``scan_in``             8     39.372     40.044
 West    M4     ``scan_out``            8     40.140     40.812
-West    M4     ``ring_clk``            1     44.748     44.748
-West    M4     ``ring_in_data``        42    44.844     48.780
-West    M4     ``ring_in_valid``       1     48.876     48.876
-West    M4     ``ring_out_data``       42    48.972     52.908
-West    M4     ``ring_out_valid``      1     53.004     53.004
-West    M4     ``ring_rst_n``          1     53.100     53.100
+West    M4     ``ring_clk``            1     45.804     45.804
+West    M4     ``ring_in_data``        42    46.188     61.932
+West    M4     ``ring_in_valid``       1     62.316     62.316
+West    M4     ``ring_out_data``       42    62.700     78.444
+West    M4     ``ring_out_valid``      1     78.828     78.828
+West    M4     ``ring_rst_n``          1     79.212     79.212
 ======  =====  ======================  ====  =========  =========
 
 ``clk`` stands at the middle of the north edge, where the block's tree is

@@ -644,7 +644,11 @@ register clones stand among its cells and not in the halo above the band.
 ---------
 
 The pins are placed by side as follows, with ``clk`` at the middle of the north
-edge. The east edge is the densest, at one pin per 0.65 um.
+edge. The east edge is the densest, at one pin per 0.65 um. Within a group
+the pins stand one track (0.096 um) apart, except the ring's, which stand
+four tracks (0.384 um) apart over the upper part of the west edge, so that
+each of the ring's 43 output buffers can stand beside its pin and the
+output's wire inside the block stays short.
 
 =====  ============================================================  =====
 Edge   Ports                                                         Pins

@@ -164,9 +164,26 @@ set_io_pin_constraint -pin_names [ports_matching cmpl_*] -region [edge_span top 
 set_io_pin_constraint -pin_names [ports_matching lsu_ld_*] -region [edge_span right 0.52 0.95] -group -order
 set_io_pin_constraint -pin_names [ports_matching lsu_st_*] -region [edge_span right 0.05 0.48] -group -order
 
-# Ring and scan on the west edge
-set_io_pin_constraint -pin_names [ports_matching {ring_clk ring_rst_n ring_in_* ring_out_*}] \
-    -region [edge_span left 0.52 0.95] -group -order
+# Ring on the west edge, in bit order at four M4 tracks, centred on the
+# middle of the upper part of the edge. Packed at one track, the ring's 43
+# output buffers stood up to 10 um from their pins, and that wire held part
+# of an outside load away from its buffer. The timing model lumps the whole
+# load at the buffer, so its clock-to-output at load ran up to 5.6 ps (SS)
+# over the block's own.
+set m4_pitch    0.096
+set m4_offset   0.012
+set ring_step   [expr {4 * $m4_pitch}]
+set ring_ports  [ports_matching {ring_clk ring_rst_n ring_in_* ring_out_*}]
+set ring_centre [expr {0.735 * $die_height}]
+set ring_y [expr {[snap [expr {$ring_centre - ([llength $ring_ports] - 1) * $ring_step / 2 - $m4_offset}] \
+                      $m4_pitch] + $m4_offset}]
+foreach name $ring_ports {
+    place_pin -pin_name $name -layer M4 -location [list 0 $ring_y] -pin_size {0.084 0.024} \
+        -force_to_die_boundary
+    set ring_y [expr {$ring_y + $ring_step}]
+}
+
+# Scan on the west edge, below the ring
 set_io_pin_constraint -pin_names [ports_matching scan_*] -region [edge_span left 0.05 0.48] -group -order
 
 place_pins -hor_layers M4 -ver_layers M5
