@@ -73,9 +73,16 @@ dict set before route_markers $markers
 # whose nets then routed longer, and run main-6 ended at -9.0 ps where the
 # repair without margin had ended at +0.7 ps (runs/route_main6.rst). The
 # margin is taken afterwards by threshold swaps alone (flow/eco_swap.tcl).
-set eco_hold_margin  2
+# Hold keeps 10 ps at every corner, because a top timed flat reads hold
+# inside a block a few picoseconds worse than the block alone. Run main-7
+# left the router with 5.6 ps at FF and 33 endpoints under 10 ps, 30 of
+# them scan inputs of operand registers; a repair of those few here
+# costs a few dozen buffers, where 5 ps more of margin at global route took
+# 1,508 more hold buffers over the whole block.
+set eco_hold_margin  10
 set eco_setup_margin 0
-set failing [expr {[dict get $before setup_ps] < $eco_setup_margin || [dict get $before hold_ps] < 0 || $markers > 0 ||
+set failing [expr {[dict get $before setup_ps] < $eco_setup_margin || [dict get $before hold_ps] < $eco_hold_margin ||
+                   $markers > 0 ||
                    [dict get $before slew] + [dict get $before capacitance] > 0}]
 if {!$failing} {
     puts "ECO: nothing fails with extracted parasitics, database unchanged"

@@ -47,3 +47,7 @@ final-1,sign-off,sign-off,16.7,0.0,8.6,none,0,4946.2,38642,clean_rebuild_4dc2e15
 repeat-fe5fde1,final (second clone of fe5fde1),sign-off,14.2,0.0,8.1,none,0,4999.0,39000,synth_repeat.rst
 final-2,sign-off,sign-off,14.2,0.0,8.1,none,0,4999.0,39000,clean_rebuild_fe5fde1.rst
 release-1.0,release run,sign-off,14.2,0.0,8.1,none,0,4999.0,39000,release_1_0.txt
+main-7,sign-off,sign-off,21.2,0.0,5.6,none,0,4933.2,38751,ring_pins_and_hold.rst
+final-3,sign-off,sign-off,21.2,0.0,5.6,none,0,4933.2,38751,ring_pins_and_hold.rst
+grt-hold20,global route,global route,40.1,0.0,18.9,,,,,ring_pins_and_hold.rst
+main-8,sign-off,sign-off,21.2,0.0,9.6,none,0,4935.6,38784,ring_pins_and_hold.rst
