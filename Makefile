@@ -19,7 +19,7 @@ RTL    := $(sort $(wildcard rtl/*.v))
 COMMON := flow/common.tcl flow/platform.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all test synth floorplan pdn global_place place early check-floorplan check-floorplan-bad ci clean FORCE cts global_route route eco final views signoff release
+.PHONY: all test synth floorplan pdn global_place place early check-floorplan check-floorplan-bad ci clean FORCE cts global_route route eco final views signoff release excerpts
 
 all: final views
 
@@ -187,6 +187,12 @@ signoff: final views
 # The release bars leave nothing open.
 release: final views
 	$(SIGNOFF) run signoff/fgu.toml -j $(CORES) --out build/signoff-release --release -v
+
+# Report excerpts of a sign-off run for runs/ (make excerpts RUN=final-4).
+excerpts:
+	@test -n "$(RUN)" || { echo "name the run: make excerpts RUN=NAME"; exit 1; }
+	python3 scripts/report_excerpts.py --run $(RUN) --commit $$(git rev-parse --short HEAD) \
+	    --signoff build/signoff-full --build $(BUILD_DIR) --checks build/checks --out runs/reports_$(RUN).txt
 
 # ============================================================================
 # Checks

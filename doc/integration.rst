@@ -13,14 +13,14 @@ edge. The south edge has no pins. The behaviour at the ports is specified in
 the interface document, and this datasheet gives what the core needs to
 place, clock, power and time the block.
 
-The figures of this datasheet are those of run final-2, the sign-off run of
-a clean checkout of commit fe5fde1 from which the views are released, unless
-a table or sentence names another run. Sign-off of final-2 ended open on one
-item, and the read-back check of section 4.4 failed on one output, so the
-block is not signed off. Both misses stand in signoff/pending.
+The figures of this datasheet are those of run final-4, the sign-off run of
+a clean checkout of commit be5f5f8 from which the views are released, unless
+a table or sentence names another run. Sign-off of final-4 ended in SIGNOFF
+PASS, and every own script passed, the read-back check of section 4.4
+among them.
 
 The pins and the outline are fixed at the floorplan. The outline, read from
-the abstract of run final-2, is as follows.
+the abstract of run final-4, is as follows.
 
 ===================================  ======================================
 Item                                 Value
@@ -125,9 +125,9 @@ The sign-off run gave the following figures.
 ===================================  ===========================  =======
 Figure                               Value                        Run
 ===================================  ===========================  =======
-Power on the workload, estimate      28.4 mW, 20.2 mW in macros   final-2
-Static IR drop on VSS, estimate      0.70% (4.9 mV)               final-2
-Static IR drop on VDD, estimate      0.69% (4.85 mV)              final-2
+Power on the workload, estimate      28.4 mW, 20.2 mW in macros   final-4
+Static IR drop on VDD, estimate      0.80% (5.6 mV)               final-4
+Static IR drop on VSS, estimate      0.78% (5.43 mV)              final-4
 Limit of the specification           3% on each rail
 ===================================  ===========================  =======
 
@@ -160,7 +160,7 @@ buffer and wire (section 4.3).
 -------------------
 
 The delay from each clock pin to its sinks was measured on the routed
-database of run final-2 at SS with the SDC's 5% derates and parasitics
+database of run final-4 at SS with the SDC's 5% derates and parasitics
 extracted from the routing (``scripts/clock_report.tcl``), as the late
 arrival (maximum) and the early arrival (minimum) at each sink. The figures
 are as follows.
@@ -168,15 +168,17 @@ are as follows.
 =============  ====================  =====  ========  ========  =======
 Clock          Sinks                 Count  Min, ps   Max, ps   Run
 =============  ====================  =====  ========  ========  =======
-``clk``        flops                 3056   214.5     303.6     final-2
-``clk``        macro clock pins      12     149.7     218.3     final-2
-``ring_clk``   flops                 330    109.5     131.1     final-2
+``clk``        flops                 3065   207.8     323.0     final-4
+``clk``        macro clock pins      12     142.6     227.1     final-4
+``ring_clk``   flops                 330    106.3     126.7     final-4
 =============  ====================  =====  ========  ========  =======
 
 The macro clocks are tapped early on purpose, to give the register file's
 read data more time and its 50 ps input hold more margin, so the spread of
-153.9 ps on ``clk`` is not skew between registers that talk to each other.
-The flops alone spread 89.2 ps. The specification limits the delay to every flop
+180.4 ps on ``clk`` is not skew between registers that talk to each other.
+The flops alone spread 115.2 ps, between gated and free branches of the
+tree; the skew between registers that talk to each other, as sign-off
+measures it, is 78.2 ps. The specification limits the delay to every flop
 and macro at 350 ps, to match the pick unit and the load-store unit.
 
 The port budgets count from the mean clock arrival at the block's registers.
@@ -185,7 +187,7 @@ the registers of the pick unit and the load-store unit by that mean, that is,
 balance the pin as a sink whose own delay is the mean. The models carry the
 tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each
 clock pin. A tree builder that balances the pin to the midpoint of those two
-arcs would aim 31 ps early at SS (175.1 ps against a mean of 206.0 ps),
+arcs would aim 20 ps early at SS (184.3 ps against a mean of 204.7 ps),
 because the early macro taps set the minimum, so the mean of
 section 4.3 is the figure to balance to. ``ring_clk`` has no such budget,
 because its ports have 4 ns.
@@ -264,54 +266,58 @@ pin. "Out early" is the block's own earliest clock-to-output with no load
 outside, "Out late" the model's latest, and "At load" the model's latest
 with the SDC's load. Times are in ps.
 
-At SS the figures of run final-2 are as follows.
+At SS the figures of run final-4 are as follows.
 
 =============  =========  ========  =========  =========  =========  ========
 Group          Setup, ps  Hold, ps  Out early  Out late   At load    Cap, fF
 =============  =========  ========  =========  =========  =========  ========
-issue          78.4       96.4                                       1.98
-completion                          310.3      551.1      565.0      0.50
-load ready                          390.6      563.9      587.5      1.69
-load return    147.0      132.5                                      2.51
-store data                          346.3      587.0      613.8      0.83
-ring in        450.0      9.6                                        1.78
-ring out                            210.0      455.7      467.5      2.02
-scan in        -29.5      90.0                                       1.17
-scan enable                                                          0.86
-scan out                            222.2      354.7      369.3      0.57
-resets         -73.2                                                 1.18
+issue          41.2       121.7                                      1.98
+completion                          336.1      531.6      545.6      0.61
+load ready                          393.5      593.4      620.1      1.40
+load return    102.2      153.2                                      2.41
+store data                          321.5      621.4      648.1      0.77
+ring in        473.0      7.4                                        3.01
+ring out                            189.6      419.8      431.7      0.53
+scan in        -41.9      111.9                                      1.12
+scan enable                                                          2.77
+scan out                            200.3      350.8      364.7      0.43
+resets         -73.0                                                 0.77
 =============  =========  ========  =========  =========  =========  ========
 
-At FF the figures of run final-2 are as follows.
+At FF the figures of run final-4 are as follows.
 
 =============  =========  ========  =========  =========  =========  ========
 Group          Setup, ps  Hold, ps  Out early  Out late   At load    Cap, fF
 =============  =========  ========  =========  =========  =========  ========
-issue          3.4        81.4                                       2.05
-completion                          188.4      308.8      315.4      0.50
-load ready                          226.3      315.1      326.5      1.69
-load return    39.0       99.1                                       2.58
-store data                          207.1      358.5      370.9      0.83
-ring in        216.5      21.8                                       1.86
-ring out                            118.7      244.4      250.5      2.02
-scan in        -49.2      83.8                                       1.24
-scan enable                                                          0.93
-scan out                            127.8      215.8      222.3      0.57
-resets         -51.4                                                 1.25
+issue          -11.3      92.7                                       2.05
+completion                          199.7      284.8      291.4      0.61
+load ready                          227.6      321.8      333.3      1.40
+load return    24.1       112.3                                      2.48
+store data                          193.0      350.9      363.4      0.77
+ring in        226.4      21.9                                       3.08
+ring out                            109.0      221.8      228.0      0.53
+scan in        -52.2      96.1                                       1.19
+scan enable                                                          3.20
+scan out                            116.5      215.0      221.4      0.43
+resets         -51.5                                                 0.85
 =============  =========  ========  =========  =========  =========  ========
+
+The ring inputs carry up to 3.0 fF (3.1 fF at FF), since the pins spread
+over 33 um of the west edge and some of their first loads stand in the ring
+node, up to 18 um from the pins. Their budget is 4 ns.
 
 ``scan_en`` has no check in ``func`` mode, where it is held at 0. The clock
-pins and the tree arcs of run final-2 are as follows, in ps, with the
+pins and the tree arcs of run final-4 are as follows, in ps, with the
 block's mean arrival at its registers taken midway between early and late at
 each register.
 
 =============  ======  ========  =========  =========  =========
 Clock          Corner  Cap, fF   Tree min   Tree max   Mean
 =============  ======  ========  =========  =========  =========
-``clk``        SS      10.94     110.3      239.8      206.0
-``clk``        FF      11.44     71.9       166.2      136.3
-``ring_clk``   SS      7.70      79.0       87.5       82.9
-``ring_clk``   FF      7.94      52.5       58.7       55.4
+``clk``        SS      9.88      106.7      262.0      204.7
+``clk``        FF      10.37     67.7       182.9      135.1
+``ring_clk``   SS      7.84      75.6       83.5       79.7
+``ring_clk``   FF      8.09      51.0       56.6       54.1
 =============  ======  ========  =========  =========  =========
 
 The models carry no derate, so these figures differ from the insertion
@@ -356,57 +362,48 @@ pin position                             0.5 nm
 
 Both sides time one database at one corner with one engine, so with no load
 outside they differ only by the model's printed precision (five decimals of
-a picosecond). In run final-2 they agreed within 0.001 ps, and to the fourth
+a picosecond). In run final-4 they agreed within 0.001 ps, and to the fourth
 decimal of a femtofarad in capacitance. A tolerance of 1 ps still catches a
 scaled arc long before it matters, since 1% of the shortest clock-to-output
-(131 ps at FF) is 1.3 ps. The SDC's load is lumped at the model's pin,
-whereas in the block it sits behind the resistance of the output wire, so
-the model adds more delay for it than the block does. In run final-2 the
-excess was 2% to 72% of the load's own effect at SS and 2% to 81% at FF,
-and always on the slow side. Half of the effect, plus 1 ps, allows for most
-of that and still fails a table that ignores the load or has the wrong
-slope.
+(120 ps at FF) is 1.2 ps.
 
-The tolerances were first set on the trial views, which ``flow/views.tcl``
-wrote from a copy of the global-route database of the same floorplan
-(``6_1_grt.odb``, before detailed routing), with parasitics estimated from
-the global route in place of an extracted SPEF. There the excess was 4% to
-36% of the load's effect at SS and 4% to 38% at FF, the check passed at both
-corners, and the bad case below failed with both damages found (52.7 ps off
-on ``cmpl_valid``).
+The SDC's load is lumped at the model's pin. The model writer keeps the
+block's own clock-to-output at no load and adds the output buffer's table
+along the load axis, whereas in the block the outside load sits behind the
+resistance of the wire from the buffer to the pin, and the buffer sees less
+of it. The model therefore adds more delay for the load than the block
+does, the more the longer that wire. Half of the load's own effect, plus
+1 ps, allows for that and still fails a table that ignores the load or has
+the wrong slope.
 
-On the views of run final-2 the check passed every figure at both corners
-except the loaded clock-to-output of ``ring_out_data[5]``, so the check
-fails on the release views. The miss stands in the project's pending list
-(signoff/pending, key ``check_views``) and is as follows, in ps.
+The tolerances were first set on trial views written from a global-route
+database, where the excess was 4% to 36% of the load's effect at SS and 4%
+to 38% at FF. On the views of run final-2, whose ring pins stood one track
+apart, the ring's output buffers stood up to 10.7 um from their pins, and
+``ring_out_data[5]``, with 2.017 fF of wire at its pin, missed the bar:
+5.6 ps over the block at SS against a bar of 4.9 ps, and 2.8 against 2.7 ps
+at FF. The excess then followed the pin's own capacitance across all outputs
+(correlation 0.93 at SS). The tolerance was kept, and the ring pins were
+spread to four tracks (section 2.1), so that each ring output buffer stands
+within 3.5 um of its pin (runs/ring_pins_and_hold.rst).
 
-======  ======  ===========  =========  =========  ======  ======
-Corner  Edge    Block, no    Block at   Model at   Off     Bar
-                load         load       load
-======  ======  ===========  =========  =========  ======  ======
-SS      rise    331.3        339.1      344.7      5.6     4.9
-SS      fall    345.8        352.3      356.8      4.5     4.3
-FF      rise    181.7        185.2      187.9      2.8     2.7
-======  ======  ===========  =========  =========  ======  ======
-
-The model's table of this arc is indexed by the whole load at the pin, the
-pin's own 2.017 fF of output wire included, and at no load it reproduces the
-block exactly (331.3 ps at 2.017 fF). At 7.017 fF it gives 344.7 ps,
-because the table lumps every load at the driver and cannot hold the
-resistance of the output wire, behind which the block sees the outer 5 fF.
-Across all outputs the excess follows the pin's own capacitance
-(correlation 0.93 at SS), so the outputs with the longest wires inside the
-block are hit hardest. The model is the slower side, so a top timed with it
-sees this output later than the block drives it, by at most 5.6 ps against
-the 4 ns budget of the ring ports. The falling edge at FF passed. The stated
-tolerance is kept.
+On the views of run final-4 the check passed every figure at both corners.
+The excess at load was 1.8% to 17% of the load's own effect at SS and
+1.8% to 18% at FF, always on the slow side, and at most 3.8 ps at SS and
+1.8 ps at FF (``lsu_ld_ready[0]``, against bars of 12.4 and 6.2 ps); on
+the ring outputs it was at most 1.45 ps at SS. A top timed with the models
+therefore sees each output up to that much later than the block drives it:
+pessimistic for setup at the receiver, and optimistic by as much for hold
+there. The models' late clock-to-output serves early paths too (section
+4.2), so a receiver's hold should be judged against the block's early
+figures of section 4.3.
 
 ``make check-views-bad`` damages a copy of the SS model with
 ``tests/cases/views_lost_arc.awk``, which drops the setup check of
 ``pick_valid`` and slows the rising clock-to-output of ``cmpl_valid`` by 10%.
-It passes only when the check fails on both. On the views of run final-2
-(``make checks-bad``) the check found both: ``cmpl_valid`` 52.2 ps off and
-the setup checks of ``pick_valid`` missing.
+It passes only when the check fails on both. On the views of run final-4
+(``make checks-bad``) the check found both: ``cmpl_valid`` 46.9 ps off
+and the setup checks of ``pick_valid`` missing.
 
 5. Resets and Ring
 ==================
@@ -445,29 +442,31 @@ which holds the last core bit for half a cycle so that the ring clock can
 capture it when both clocks come from one source. No chain ends on the first
 stage of a synchronizer.
 
-The scan figures of run final-2 are as follows.
+The scan figures of run final-4 are as follows.
 
 ===================================  ====================================  =======
 Figure                               Value                                 Run
 ===================================  ====================================  =======
-Chains                               8, of 423 flops (chains 0 to 5) and   final-2
-                                     422 flops (chains 6 and 7)
-Ring-domain flops at the end of      328, behind one lockup latch          final-2
+Chains                               8, of 424 flops (chains 0 to 6) and   final-4
+                                     423 flops (chain 7)
+Ring-domain flops at the end of      328, behind one lockup latch          final-4
 chain 7
-Shift cycles to pass all chains      623 in the shift simulation           final-2
-Shift setup slack at SS              +894.6 ps (10 ns period)              final-2
-Worst hold slack at FF               +8.1 ps, at the SI pin of             final-2
-                                     ``u_bypass.opb_r_fm[39]_reg``, from
-                                     ``u_fmul.fm_x2_pp_sum[260]_reg``
-Worst slew at an SE pin, SS          83.9 ps, against the flow's own       final-2
+Shift cycles to pass all chains      624 in the shift simulation           final-4
+Shift setup slack at SS              +903.3 ps (10 ns period)              final-4
+Worst hold slack at FF               +9.6 ps, at the SI pin of             final-4
+                                     ``u_bypass.opa_r_gm[11]_reg_clone1``,
+                                     from the ``scan_in[5]`` pin
+Worst slew at an SE pin, SS          219.8 ps, against the flow's own      final-4
                                      288 ps (90% of the kit's 320 ps)
 ===================================  ====================================  =======
 
-``scan_en`` reaches 3,414 SE pins (every scan flop and clock gate) through a
-buffer tree that is repaired at global routing, with its wires cut at 30 um.
-Timed by OpenSTA on the final database and SPEF of run final-2 at SS with the
+``scan_en`` reaches 3,423 SE pins (every scan flop and clock gate) through a
+buffer tree that is repaired at global routing, with its wires cut at 30 um
+and each SE pin held under 70% of the kit's limit (224 ps). The worst SE
+pins are the 39 loads of one BUFx5 in the multiplier's exponent registers.
+Timed by OpenSTA on the final database and SPEF of run final-4 at SS with the
 SDC's derates, it arrives at the latest scan flop
-(``u_fmul.fm_x4_fraction_up[40]_reg``) about 1.65 ns after the block pin.
+(``u_fmul.fm_x2_pp_sum[188]_reg``) about 0.80 ns after the block pin.
 The flow gives its paths eight core cycles (9.4 ns), and sign-off holds it
 constant in each mode, so the tester must change ``scan_en`` only between
 shift and capture, and at least one shift period before the next active
@@ -514,10 +513,8 @@ The following figures are estimates, or were not checked:
 - The read-back check compares the models with the block timed by the same
   engine. It shows that the models are those of the routed block, not that
   OpenSTA's model writer is right.
-- The read-back check fails on the views of run final-2 at one output
-  (``ring_out_data[5]``, loaded clock-to-output, model up to 5.6 ps slower
-  than the block at SS), which stands in the pending list (section 4.4).
-  Every other figure of both models passed, and the bad case failed as it
-  must.
+- The block was not timed flat inside a core. Its routed hold at FF keeps
+  9.6 ps (section 6), for the few picoseconds that a flat timing can read
+  worse inside a block than the block alone.
 - ``shift`` mode and TT have no timing model. Shift timing is judged by
   sign-off on the block.

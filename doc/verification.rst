@@ -403,12 +403,23 @@ the lane-top carries ``gm_x2_mul_carry[15]``, ``[31]`` and ``[63]`` undecided
 low and the check's proof of the RTL side stops at 100 conflicts. It then
 fell back on random runs, and the default draw reported 24 registers of
 ``u_gmul`` different in cycle 701, all of them registers whose next state
-the same check proved equal. The seed 2 draw found none. A proved register
-can only differ one cycle after some other register does, and none was
-reported before cycle 701, so the item is held to be a fault of the command
-and stands in the pending list with that reason.
+the same check proved equal. The seed 2 draw found none. Run again with
+signoff 1.6d on the database of fe5fde1 (``--only rtl``), it left only
+``[47]`` undecided and reported 45 registers different in cycle 147. Each
+register it named is fed by flow clones of the GM operand registers, which
+the netlist alone has. A proved register can only differ one cycle after
+some other register does, and none was reported before, so the item was
+held to be a fault of the command, and it stood in the pending list with
+that reason.
 
-``scripts/check_gm_carry.py`` (``make check-gm-carry``) stands in for it. It
+On the netlists of runs final-3 (commit 3966983) and final-4 (commit
+be5f5f8) the same signoff 1.6d left the four carries undecided and found no
+difference in its 64 random runs of 20,000 cycles, so the check passed and
+the pending row was removed. The cause of the earlier differences was not
+found.
+
+``scripts/check_gm_carry.py`` (``make check-gm-carry``) proves those four
+points, and stood in for the item while it was open. It
 proves with ``yosys sat`` that the four carries of the RTL are 0 for every
 operand, which takes about a second, and finds the four flops of the
 synthesized netlist on a TIELO net. Sign-off's ``equiv`` check proved the
@@ -419,7 +430,7 @@ correction row of the RTL in a copy, and the proof then fails.
 ==========
 
 The runs of section 3 were made on the RTL only. The whole sign-off run of
-run final-2 (the clean rebuild of commit fe5fde1, with the RTL of section 3)
+run final-4 (the clean rebuild of commit be5f5f8, with the RTL of section 3)
 ran sign-off's ``gatesim`` check, which passed 16 of 16 items. It ran the
 eight runs of section 2.1 on the synthesized netlist and on the final
 netlist, each from three random starts and from all ones, with the kit's
@@ -438,8 +449,9 @@ multiplier stage's clock gate. The four-state simulation
 resets, with loads, operations of every pipe, an unknown opcode and ring
 packets. It fails when ``cmpl_*``, ``lsu_ld_ready``, ``lsu_st_*`` or
 ``ring_out_*`` is unknown after reset or a valid never rises. Its bad input removes the reset of
-the ring control register. Both passed in run final-2, the scan shift through 8 chains in 623 shift
-cycles, and each failed on its bad input when ``make checks-bad`` was run.
+the ring control register. Both passed in run final-4, the scan shift through
+8 chains in 624 shift cycles, and each failed on its bad input when ``make
+checks-bad`` was run on the same database.
 
 The white-box testbench runs on the RTL alone, because the hierarchical names
 that it writes and reads do not exist in the flat netlists. Sign-off does not

@@ -3,16 +3,16 @@ fgu,bench_issue_to_completion_cycles,8
 fgu,bench_ops_per_kcycle,1000
 fgu,bench_steady_from_ns,209
 fgu,bench_steady_to_ns,5147
-fgu,cell_area_um2,4998.99
+fgu,cell_area_um2,4935.56
 fgu,core_area_um2,10445.2
 fgu,die_area_um2,11371.5
 fgu,excepted_endpoints,894
 fgu,exceptions,20
-fgu,hold_slack_ns,0.008104
+fgu,hold_slack_ns,0.009618
 fgu,max_delays_ns,1.176
 fgu,period_ns,1.176
-fgu,power_mw,28.4114
-fgu,setup_slack_ns,0.014167
+fgu,power_mw,28.392
+fgu,setup_slack_ns,0.021205
 fgu,synth_cells,35190
-fgu,timed_endpoints,14786
-fgu,wire_length_um,287235
+fgu,timed_endpoints,14822
+fgu,wire_length_um,273771

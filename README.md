@@ -12,65 +12,79 @@ hardened flat in ASAP7 for 1.176 ns (850 MHz) at SS, 0.63 V, 100 C.
 
 ![Layout of the fgu block](runs/fgu_layout.png)
 
-The picture is drawn from the routed database of run final-2 before fill,
+The picture is drawn from the routed database of run final-4 before fill,
 with the cells shaded by unit and the pins on their edges.
 flow/layout_boxes.tcl and flow/layout_picture.py generate it in `make final`.
 
 ## Status
 
-The block is **not signed off**. `make signoff` was run from a clean clone of
-commit fe5fde1 with build/ empty (run final-2, 49 minutes). It built every
-stage from synthesis to GDS, the views, the whole sign-off run and the own
-scripts. Sign-off ended in SIGNOFF OPEN, with 27 checks passed, none failed
-and one item open, in both modes at SS, TT and FF. The lock check passed.
-Every own script passed but the read-back of the views, which found one
-output slower in the model than in the block, and every own script failed
-on its bad input (`make checks-bad`, run afterwards on the same database). Both open items stand in
-signoff/pending:
+The block is **signed off**. `make signoff` was run from a clean clone of
+commit be5f5f8 with build/ empty (run final-4, 48 minutes). It built every
+stage from synthesis to GDS, the views, the whole sign-off run with
+`--record` and the own scripts. Sign-off ended in **SIGNOFF PASS**, with 28
+checks passed in both modes at SS, TT and FF, none open and the pending list
+empty, and every own script passed. Every own script failed on its bad input
+(`make checks-bad`, run afterwards on the same database). The release run
+(`make release`, the release bars, nothing open) on that database ended in
+SIGNOFF PASS with 29 checks passed, the record check among them
+(runs/release_1_0_be5f5f8.txt). The commits after be5f5f8 change only
+documents, records, and the report excerpt script with its make target.
 
-| item | figure | cause |
+The earlier clean rebuild of run final-2 (commit fe5fde1) ended open on two
+items, both now closed (runs/ring_pins_and_hold.rst): the read-back miss at
+its cause, and the rtl item because the check passes on the new netlist,
+while the cause of its earlier differences was not found:
+
+| item | figure in final-2 | now |
 |---|---|---|
-| `fgu:rtl:random` | registers of u_gmul reported different all in one cycle of the random runs (24 in the default draw, 45 in the release run's draw, none with seed 2) | a fault of the command: its proof leaves 3 of 11,148 compare points undecided (`gm_x2_mul_carry[15]`, `[31]`, `[63]`, which synthesis ties low), and the random runs then report differences in registers that the same check proved equal. `make check-gm-carry` proves those carries 0 in the RTL and finds them tied low in the netlist, and stands in for the item |
-| `check_views` | `ring_out_data[5]`: model 5.6 ps (SS) and 2.8 ps (FF) slower than the block at the SDC's 5 fF load, where the bar is 1 ps plus half of the load's own 7.8 ps | the model's tables lump every load at the driver and cannot hold the resistance of the output wire; this output has the longest (2.0 fF, the largest pin capacitance), the excess follows pin capacitance across all outputs, the model is the slower side, and every other figure of both models is within its tolerance (doc/integration.rst, section 4.4) |
+| `fgu:rtl:random` (tool) | sign-off's rtl check left 3 compare points undecided and its random runs reported registers of u_gmul different in one cycle | on the netlists of final-3 and final-4 the same signoff 1.6d finds no difference in its 64 random runs; 4 points (`gm_x2_mul_carry[15]`, `[31]`, `[47]`, `[63]`, which synthesis ties low) rest on those runs, and `make check-gm-carry` proves them 0 in the RTL and tied low in the netlist. The cause of the earlier differences was not found |
+| `check_views` | `ring_out_data[5]`: model 5.6 ps (SS) and 2.8 ps (FF) slower than the block at the SDC's load, over the bar of 4.9 and 2.7 ps | the ring pins stand four tracks apart, every ring output buffer within 3.5 um of its pin, and the worst excess is 1.45 ps on the ring and 3.8 ps on any output (bar 12.4 ps); both models pass |
 
-Routed setup before the ECO was +14.2 ps, so the ECO made no threshold swap.
-The earlier clean rebuilds of this session are recorded in
-runs/clean_rebuild_957242c.rst and runs/clean_rebuild_4dc2e15.rst.
+Hold at FF was +5.6 ps after routing with the ring pins spread (run main-7,
+signed off, and its clean rebuild final-3 at 3966983). The ECO now holds
+10 ps of hold on the routed database, for the few picoseconds that a flat
+timing at the core can read worse inside a block; it added 33 buffers, and
+sign-off hold at FF is +9.6 ps.
 
 The build repeats byte for byte: two clones of fe5fde1 at different paths
-gave identical netlists and identical databases at every stage through the
-final database at the pinned thread counts, and SPEF and GDS that differ in
-their dates alone (runs/synth_repeat.rst).
+gave identical netlists and databases at every stage through the final
+database at the pinned thread counts (runs/synth_repeat.rst). main-7 and
+its clean rebuild final-3 gave identical databases from the netlist through
+the routed database (runs/ring_pins_and_hold.rst), and main-8 and its clean
+rebuild final-4 identical ones through the final database, netlist and DEF
+(runs/clean_rebuild_be5f5f8.rst).
 
 Known weaknesses:
 
-- Hold at FF has 8.1 ps of slack, on the scan input of an FM operand
-  register.
+- Hold at FF has 9.6 ps of slack, on the path from the `scan_in[5]` pin
+  into the first flop of chain 5; setup at SS has 21.2 ps.
 - The register file macro has only a typical view and no layout, so power,
   IR drop and the figures on its paths are estimates.
 - Sign-off's mutant figures keep the survivors that only the white-box runs
   catch, because its bench may not reach inside the block
   (doc/verification.rst, section 4).
-- The placed count is 39,000 cells against the planned 48,000, because the
+- The placed count is 38,784 cells against the planned 48,000, because the
   synthesized netlist came out at 35,190 cells, and no logic is added to
   reach a size.
+- The worst SE pin slew is 219.8 ps, under the flow's own 288 ps bar but
+  with less margin than final-2's 83.9 ps: one BUFx5 drives 39 SE pins of
+  the multiplier's exponent registers.
 
 ## Release 1.0
 
-Release 1.0 is built from commit fe5fde1. The commits after it change only
-the release target's recipe, the reasons in the pending list, the documents
-and the records. It is **not signed off**:
-it is released from the database of run final-2, the best routed database,
-with the two open items above. The release run (`make release`, the release bars, nothing open) on that
-database ended in SIGNOFF FAIL with 28 checks passed, on the open rtl item
-alone (runs/release_1_0.txt).
+Release 1.0 is built from commit be5f5f8, from the database of run final-4,
+which is signed off (SIGNOFF PASS). Its release run, with the release bars
+and nothing open, passed (runs/release_1_0_be5f5f8.txt). An earlier hand-off
+of views from commit fe5fde1 (run final-2) was not signed off; its release
+run failed on the open rtl item (runs/release_1_0.txt), and it is replaced
+by this one.
 
-What run final-2 judged and passed: function (bench, coverage, mutants,
+What run final-4 judged and passed: function (bench, coverage, mutants,
 gate-level simulation of the synthesized and final netlists), equivalence of
-the final to the synthesized netlist, structure, crossings, timing of both
-modes at SS, TT and FF with extracted parasitics, clocks, electrical rules,
-placement, macros, grid, routing, DRC, LVS, power and IR drop, and the
-outline goal. What stays open or estimated: the two items above, and the
+the final to the synthesized netlist and of the final netlist to the RTL,
+structure, crossings, timing of both modes at SS, TT and FF with extracted
+parasitics, clocks, electrical rules, placement, macros, grid, routing, DRC,
+LVS, power and IR drop, and the outline goal. What stays estimated: the
 power, IR drop and macro path figures that rest on the typical-only macro
 view.
 
@@ -92,29 +106,31 @@ release database, written by `make checks`.
 ## Targets and results
 
 Each target of the specification is listed below against the figure of run
-final-2, the whole sign-off run from a clean checkout of fe5fde1, whose
-figures stand in runs/signoff.csv, or of its own scripts.
+final-4, the whole sign-off run from a clean checkout of be5f5f8, whose
+figures stand in runs/signoff.csv, or of its own scripts. Report excerpts
+(worst paths, layer usage, insertion delay, utilization) are in
+runs/reports_final4.txt.
 
-| target | specification | measured in final-2 |
+| target | specification | measured in final-4 |
 |---|---|---|
-| setup at SS, 0.63 V, 100 C | 1.176 ns, slack >= 0 | +14.2 ps (opb_r_fm[47] to fm_x2_pp_sum[290]); TT +239.8 ps, FF +306.4 ps |
-| hold | >= 0 at every corner | +8.1 ps at FF, +18.0 ps at TT, +30.2 ps at SS |
-| shift mode | 10 ns, slack >= 0 | setup +894.6 ps at SS, hold +8.1 ps at FF |
+| setup at SS, 0.63 V, 100 C | 1.176 ns, slack >= 0 | +21.2 ps (opb_r_fm[30] to fm_x2_pp_sum[41]); TT +232.3 ps, FF +312.8 ps |
+| hold | >= 0 at every corner | +9.6 ps at FF, +18.2 ps at TT, +28.6 ps at SS |
+| shift mode | 10 ns, slack >= 0 | setup +903.3 ps at SS, hold +9.6 ps at FF |
 | use latency GA, GM, FA, FM | 1, 3, 3, 4 cycles | 1, 3, 3, 4 (test=bypass passes) |
 | issue to writeback | at most 9 cycles | 8 |
 | throughput, four threads | one operation per cycle | 1000 per 1000 cycles |
-| clock insertion delay | at most 350 ps to every flop and macro | 303.6 ps (flops 214.5 to 303.6, macros 149.7 to 218.3), scripts/clock_report.tcl |
-| clock skew, port skew, clock-pin slew at TT | sign-off limits | 52.2 ps, 10.7 ps (limit 58.8), 47.0 ps (limit 60) |
-| SE pin slew | 90% of the kit's 320 ps | 83.9 ps, scripts/clock_report.tcl |
-| SLVT share | at most 25% of cells | 2.5% |
-| outline | die at most 11,400 um2 | 133.704 x 85.05 um, 11,371.5 um2; 54.3% at the floorplan, 62.0% placed after routing |
+| clock insertion delay | at most 350 ps to every flop and macro | 323.0 ps (flops 207.8 to 323.0, macros 142.6 to 227.1), scripts/clock_report.tcl |
+| clock skew, port skew, clock-pin slew at TT | sign-off limits | 78.2 ps, 19.8 ps (limit 58.8), 47.5 ps (limit 60) |
+| SE pin slew | 90% of the kit's 320 ps | 219.8 ps, scripts/clock_report.tcl |
+| SLVT share | at most 25% of cells | 2.4% |
+| outline | die at most 11,400 um2 | 133.704 x 85.05 um, 11,371.5 um2; 54.3% at the floorplan, 61.4% placed after routing |
 | signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 |
-| static IR drop | within 3% per rail, 1.5 mW added per macro | 0.70% (4.9 mV), an estimate |
+| static IR drop | within 3% per rail, 1.5 mW added per macro | 0.80% (5.6 mV) on VDD, 0.78% on VSS, an estimate |
 | power on the workload | | 28.4 mW, 20.2 mW of it in the macros, an estimate |
 | DRC and LVS | clean | clean |
-| scan | eight chains, equal within 2% | 8 chains of 422 and 423 flops, shifted through in 623 cycles in simulation |
-| register clones | from placed timing | clone list of 771 registers, runs/clone_list.tsv |
-| placed cells | about 48,000 | 39,000 |
+| scan | eight chains, equal within 2% | 8 chains of 424 and 423 flops, shifted through in 624 cycles in simulation |
+| register clones | from placed timing | clone list of 780 registers, runs/clone_list.tsv |
+| placed cells | about 48,000 | 38,784 |
 | multiplier rows | 27 (radix-4), 18 accepted | 27 |
 | RTL coverage | 90% lines and branches | 99.8% lines, 99.7% branches |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 (90%) |
@@ -134,6 +150,7 @@ The test command that CI runs is `make test`.
 | `make checks` | the project's own scripts: clock report with the SE slew, stage table, clone list, scan shift, four-state simulation, white-box runs, GM carry proof and the read-back of the views; `make checks-bad` runs each on its bad input |
 | `make signoff` | everything above from a clean checkout, then the whole sign-off run with `--record` and every own script |
 | `make release` | the whole sign-off run with the release bars, on the built database |
+| `make excerpts RUN=NAME` | short report excerpts of the last sign-off run (worst setup and hold paths, layer usage, insertion delay, utilization) into runs/reports_NAME.txt |
 
 The project needs these tools: the sign-off command `signoff`, Yosys (with
 read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and a C
@@ -156,4 +173,4 @@ The block is flat, so a flat timing run across a hierarchy does not apply.
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | specification, interface, integration datasheet, verification and design review |
-| runs/ | run table, run records, report excerpts (runs/reports_final2.txt), the stage table, the clone list and the layout picture |
+| runs/ | run table, run records, report excerpts (runs/reports_final4.txt, written by scripts/report_excerpts.py), the stage table, the clone list and the layout picture |
