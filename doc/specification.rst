@@ -686,6 +686,12 @@ and cells and nets carry a 5% derate early and late. The macro carries 10%,
 because it has only a typical view. Paths between the clocks and from the reset
 pins are bounded by a maximum delay of 1.176 ns with the hold check removed.
 
+Hold inside the block keeps about 10 ps at every corner beyond the 8 ps of
+uncertainty, because a core timed flat can read hold inside a block a few
+picoseconds worse than the block alone. The flow repairs hold at global
+routing with 15 ps in hand, and again on the routed database, with
+extracted parasitics, wherever less than 10 ps is left.
+
 12.2 Port budgets
 -----------------
 
