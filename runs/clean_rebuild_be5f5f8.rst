@@ -85,3 +85,14 @@ folder from the same files, are identical: sha256 of 1_synth.v,
 4_place.odb, 5_cts.odb, 6_route.odb, 7_eco_route.odb, 7_eco.odb,
 final.odb, final.v and final.def agree, and so do the layout picture, the
 stage table, the clone list and runs/signoff.csv.
+
+5. Clean rebuild of commit f0f3966 (final-5)
+--------------------------------------------
+
+Commit f0f3966 records final-4 and changes documents, records and the
+report excerpt script with its make target. ``make signoff`` from a fresh
+clone of it with build/ empty (``/work/clean-f5``, 50 minutes 7 seconds)
+ended in SIGNOFF PASS with 28 checks passed, every own script passed, and
+runs/signoff.csv came out unchanged. Its 1_synth.v, 6_route.odb, final.odb,
+final.v and final.def are identical to final-4's; the GDS differs, as in
+earlier repeats, in the dates it holds.

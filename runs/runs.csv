@@ -53,3 +53,4 @@ grt-hold20,global route,global route,40.1,0.0,18.9,,,,,ring_pins_and_hold.rst
 main-8,sign-off,sign-off,21.2,0.0,9.6,none,0,4935.6,38784,ring_pins_and_hold.rst
 final-4,sign-off,sign-off,21.2,0.0,9.6,none,0,4935.6,38784,clean_rebuild_be5f5f8.rst
 release-1.0-be5f5f8,release run,sign-off,21.2,0.0,9.6,none,0,4935.6,38784,release_1_0_be5f5f8.txt
+final-5,sign-off,sign-off,21.2,0.0,9.6,none,0,4935.6,38784,clean_rebuild_be5f5f8.rst

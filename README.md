@@ -28,7 +28,10 @@ empty, and every own script passed. Every own script failed on its bad input
 (`make release`, the release bars, nothing open) on that database ended in
 SIGNOFF PASS with 29 checks passed, the record check among them
 (runs/release_1_0_be5f5f8.txt). The commits after be5f5f8 change only
-documents, records, and the report excerpt script with its make target.
+documents, records, and the report excerpt script with its make target. A
+second clean `make signoff` of f0f3966, which carries those changes (run
+final-5, 50 minutes), passed with identical databases and figures
+(runs/clean_rebuild_be5f5f8.rst, section 5).
 
 The earlier clean rebuild of run final-2 (commit fe5fde1) ended open on two
 items, both now closed (runs/ring_pins_and_hold.rst): the read-back miss at
