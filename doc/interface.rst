@@ -208,7 +208,10 @@ Bits   Field          Reset  Meaning when set
 ---------
 
 EVSEL holds the event code of each counter. The codes are listed in
-specification section 7.2.
+specification section 7.2. Release 1.1 adds code 13 (an operation takes an
+operand from a pipe result or a hold register) and code 14 (an operation takes
+an operand from LW2), which count one cycle later than the acceptance codes of
+the same operation. In release 1.0 both codes count nothing.
 
 =====  =============  =====  =============================================
 Bits   Field          Reset  Meaning
@@ -321,7 +324,10 @@ while events occur              events in those cycles may count under either se
                                 its counter.
 COUNTER_CLEAR set or cleared    Within 3 ``clk`` cycles the counters go to 0, and they stay at
 while events occur              0 while the bit is set. Counting resumes within 3 cycles after
-                                it is cleared.
+                                it is cleared. Events in flight are not cleared: an operation
+                                whose counting edge comes after the clear falls in ``clk`` is
+                                counted, so near the fall one operation can count under code
+                                13 or 14 (release 1.1) and not under code 2.
 Read of a register in the       The write takes effect at the edge that serves it, so the read
 packet after a write to it      returns the new value.
 Write to a read-only or         Ignored. The response echoes the written data.
@@ -359,6 +365,8 @@ reset ends                      cycle that ends at E2 (specification section 9.4
                                 earlier cycle is ignored.
 Counter read after a core       Can return counts from before the reset until the first
 reset                           snapshot after E1 reaches the ring side, about 120 ns later.
+                                Events of operations accepted before the reset are not
+                                counted after it, under any code.
 Ring reset alone                From the fall of ``ring_rst_n``, ``ring_out_valid`` and
 (``ring_rst_n`` low)            ``ring_out_data`` are 0 and any presented packet is dropped.
                                 The ring registers return to 0 at the next ``ring_clk`` edge.

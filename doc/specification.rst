@@ -42,7 +42,7 @@ Register write                  end of cycle 7 after issue
 Completion                      cycle 8 after issue, in issue order
 Register file                   4 x 32 x 64 bits in six 64 x 64 macros
 Modes                           ``func`` and ``shift``
-Placed cells                    about 48,000 (estimate)
+Placed cells                    38,784 in run final-4 (planned 48,000)
 ==============================  ==========================================
 
 The block is built from the modules below. The cell counts are estimates from
@@ -62,11 +62,37 @@ Module                               Content                                    
 ===================================  ===============================================  =====
 
 Macros, clock gates and synchronizers sit behind wrappers (``fgu_rf_sram``,
-``fgu_clock_gate``, ``fgu_sync``). The total is about 34,000 synthesized cells
-and 4,500 flops, and repair, hold buffers, scan and the clock tree bring the
-placed count near 48,000. The multiplier has 27 partial-product rows (radix-4
-Booth, ``PP_ROWS`` = 27). If the first placed count runs large, radix-8 with 18
-rows is used, with latency and throughput unchanged.
+``fgu_clock_gate``, ``fgu_sync``). The unit estimates add up to about 34,000
+cells, and synthesis of the frozen RTL gives 35,190 cells and 3,278 flops
+(run final-4, commit be5f5f8), which is close to the estimate. The placed
+count was first planned near 48,000, because repair, hold buffers, scan and
+the clock tree were expected to add some 14,000 cells. They add far fewer.
+Scan rebuilds the plain flops as scan flops in place and adds one lockup
+latch, and 2,930 buffers and inverters of the synthesized netlist are gone
+from the placed one. Run final-4 places 38,784 cells (taps and fill aside),
+so the block is smaller than first planned. No logic is added to reach a
+size.
+
+The cells of run final-4 change as follows from the synthesized netlist to
+the final one, counted by instance name.
+
+==========================================  =======
+Step                                        Cells
+==========================================  =======
+Synthesized netlist                         35,190
+Buffers and inverters of synthesis removed  -2,930
+Repair and port buffers                     +3,094
+Hold buffers                                +2,098
+Clock tree buffers                          +566
+Register clones and their fanout trees      +357
+Tie cells                                   +408
+Scan lockup latch                           +1
+Placed cells                                38,784
+==========================================  =======
+
+The multiplier has 27 partial-product rows (radix-4 Booth, ``PP_ROWS`` = 27).
+Radix-8 with 18 rows, with latency and throughput unchanged, was held in
+reserve for a placed count that ran large and is not used.
 
 2. Operations
 =============
@@ -291,6 +317,17 @@ for unfinished producers, because any consumer that could read one falls
 inside its kill window (section 8). An operation issued in the cycle in which a
 load is accepted takes the load from LW2 (section 5.1).
 
+The choice is made in the consumer's D stage from what the tags hold in that
+cycle, and release 1.1 counts it (section 7.2), so it is stated exactly here.
+A producer drops out of the choice once its write valid is cleared in the
+tags. An unknown opcode or a disabled pipe clears it from the producer's own
+D stage. An FA trap clears it at age 6 and an FM trap at age 7, so a producer
+that will trap is still chosen at distances 3 and 4 (FA) or 4 and 5 (FM). A
+kill window that opens in cycle k (section 8.2) clears the write valids of the
+killed producers at the edge that ends cycle k, so a consumer whose D stage is
+cycle k still chooses them. Such a consumer is itself killed and writes
+nothing, so only the event counts of section 7.2 show the choice.
+
 The selects are one-hot, computed in D and R from the tags of each age, and
 registered. Only the late results arrive late, and they enter the last AND-OR
 level of the multiplexer. Each pipe and the store have their own copy of the
@@ -407,6 +444,48 @@ Code  Event                        Code  Event
 A load stall cycle is one in which ``lsu_ld_valid`` is high and the load is
 not accepted. Codes 4 to 8 count operations by the pipe of their opcode,
 whatever their later fate.
+
+Release 1.1 gives codes 13 and 14 the events below. Release 1.0 counts
+nothing under them, and codes 0 to 12 are the same in both releases.
+
+====  ==============================================================================
+Code  Event (release 1.1)
+====  ==============================================================================
+13    operand from a pipe result: an accepted operation takes at least one operand
+      that its opcode reads from the late result of GA, GM, FA or FM, or from H4,
+      H5, H6, W1 or W2
+14    operand from the load return: an accepted operation takes at least one
+      operand that its opcode reads from LW2
+====  ==============================================================================
+
+The operands that an opcode reads are those of section 2.1: rs1 and rs2, rs2
+alone for the unary operations FSTOD to FDTOX, rd alone for STORE, and rs1,
+rs2 and rd for PDIST. Compares read rs1 and rs2. An unknown opcode reads
+nothing and never counts. An operand's source is the one chosen by the bypass
+for the operation's R stage (section 4.2), so a field that the opcode does not
+read is never counted, whatever producer it matches. An operation counts at
+most once under each code, and under both when one operand comes from LW2 and
+another from a pipe result. Like codes 4 to 8, both codes count whatever the
+operation's later fate: an operation of a disabled pipe, one that traps and
+one that is killed count as their sources say.
+
+An operation accepted in cycle c (on the pick ports in cycle c) is counted
+under codes 2 and 4 to 8 at the ``clk`` edge that ends cycle c+3, and under
+codes 13 and 14 at the edge that ends cycle c+4, one cycle later, because their
+sources are known only in its R stage. A counter counts an event if, at that
+edge, its enable and select as seen in ``clk`` choose the event and neither
+the counter clear nor the core reset holds it. So:
+
+- The core reset clears every event in flight. No event of an operation
+  accepted before a core reset is counted after it. The first operation
+  accepted after the reset, presented in the cycle that ends at E2
+  (section 9.4), is counted under codes 13 and 14 at the edge that ends the
+  fourth cycle after E2, as any other.
+- The counter clear holds the counters at 0 but does not clear the events in
+  flight. An event whose counting edge comes after the clear has fallen, as
+  seen in ``clk``, is counted. An operation accepted in the last cycles of a
+  clear can therefore count under code 13 or 14 and not under code 2, since
+  its counting edge for those codes comes one cycle later.
 
 7.3 Counter reads
 -----------------
@@ -551,8 +630,8 @@ because the kit's scan flop has only QN and no asynchronous reset. The flops of
 the two reset synchronizers have an asynchronous clear and stay out of the
 chains. Ring-domain flops stand at the end of chain 7 behind a ``DLLx1``
 lockup latch, and no chain ends on the first stage of a synchronizer. In
-``shift`` mode both clocks run at 10 ns with ``scan_en`` high. With about 4,500
-flops (estimate) a chain holds about 560.
+``shift`` mode both clocks run at 10 ns with ``scan_en`` high. Run final-4
+has 3,391 scan flops, clones included, in chains of 424 and 423 flops.
 
 ``scan_en`` reaches every scan flop and clock gate (3,414 SE pins) through a
 buffer tree. The tree is repaired after the last placement change with its

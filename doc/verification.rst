@@ -415,8 +415,22 @@ that reason.
 On the netlists of runs final-3 (commit 3966983) and final-4 (commit
 be5f5f8) the same signoff 1.6d left the four carries undecided and found no
 difference in its 64 random runs of 20,000 cycles, so the check passed and
-the pending row was removed. The cause of the earlier differences was not
-found.
+the pending row was removed.
+
+A possible cause of the earlier differences has not been tested. The random
+runs may start each flow clone of a GM operand register from a random state
+of its own. The netlist of fe5fde1 holds 14 such clones, all of
+``u_bypass.opa_r_gm`` bits (``opa_r_gm[1]_reg_clone1`` and the like). These
+registers have no reset and load only through the clock gate
+``u_bypass.u_gate_gm``. A clone and its original could then hold different
+values until the first GM operation, or the first cycle of
+``gate_override``, loads both. A test needs the states of a clone and its
+original in the failing run. No command repeats that run, because the check
+keeps no trace of its random runs and its command files repeat only the
+export of the layout, the reading of both designs, the ABC proof and the
+build of its simulator. The database of fe5fde1 is still in the build
+cache, but the check reports only the registers and the cycle of each
+difference, and a new run on that database cannot show those states.
 
 ``scripts/check_gm_carry.py`` (``make check-gm-carry``) proves those four
 points, and stood in for the item while it was open. It
