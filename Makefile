@@ -177,11 +177,12 @@ $(VIEWS)/fgu.lef: $(STAMPS)/views.sha $(BUILD_DIR)/final.gds
 # Sign-off
 # ============================================================================
 # Every check runs even when an earlier one fails, and the target fails if
-# any did.
+# any did. Release 1.0 is signed off first, then ECO 1 on its database.
 signoff: final views
 	status=0; \
 	$(SIGNOFF) run signoff/fgu.toml -j $(CORES) --out build/signoff-full --record -v || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k eco1-signoff || status=1; \
 	exit $$status
 
 # The release bars leave nothing open.
@@ -219,3 +220,8 @@ clean:
 # Project checks of the built design
 # ============================================================================
 include scripts/checks.mk
+
+# ============================================================================
+# ECO 1, release 1.1
+# ============================================================================
+include eco/eco1/eco1.mk

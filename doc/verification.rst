@@ -473,3 +473,105 @@ run it. ``make check-whitebox`` runs both of its runs as part of ``make
 checks``, and ``make check-whitebox-bad`` applies each bad input of section 3.2
 to a copy of its RTL file and fails unless the run it names fails. It does not
 check the clock gates in shift mode, which the scan shift covers.
+
+6. Release 1.1
+==============
+
+6.1 Patched testbench and vectors
+---------------------------------
+
+Release 1.1 adds event codes 13 and 14 (specification, section 7.2). The
+release 1.0 testbench, model and vectors stay as they are. The changes are
+patches in eco/eco1/ (model.patch, tb.patch), which ``make eco1-src``
+applies to copies under build/fgu_eco1/src/, and the patched generator
+writes its vectors into build/fgu_eco1/tests/cases/. Those vectors are built
+files and are not committed.
+
+The patched model gives every operand that an opcode reads its source in the
+operation's D stage, from the write valids that the producers of ages 2 to 7
+hold in that cycle, as section 4.2 of the specification states. A load
+accepted in the operation's own cycle to the same thread and register gives
+LW2. Codes 2 and 4 to 8 are counted three rows after acceptance and codes 13
+and 14 four rows after it, and a core reset drops the events in flight. An
+event that the specification leaves open counts as 0 or 1 and widens the
+expected range of the read. A counter read's ring row also names its
+counter, a related counter and an exact difference, and the patched
+testbench fails when two counters read over the same events do not differ by
+exactly that amount.
+
+6.2 Run ``test=events``
+-----------------------
+
+The patched bench has a ninth run, ``test=events`` (5275 cycles). Each
+directed case runs alone, and all four counters are read once its events
+have stopped. Counters 0 and 2 count one source code and counters 1 and 3 the
+other, swapped from case to case. The generator refuses a case whose model
+count differs from the count that the case was built for. The cases and the
+counts of codes 13 and 14 are as follows.
+
+==================================================================  ========  ========
+Case                                                                Code 13   Code 14
+==================================================================  ========  ========
+GA producer read at distances 1 to 8                                6         0
+GM producer, distances 3 to 8                                       4         0
+FA producer, distances 3 to 8                                       4         0
+FM producer, distances 4 to 8                                       3         0
+PDIST with all three operands bypassed (FM, FA and GA results)      1         0
+LW2 with an FM result, LW2 alone, LW2 in both operands, PDIST rs1   1         4
+from LW2
+Unread fields matching producers (unary rs1 on a GA result and on   0         0
+LW2, STORE rs1 and rs2, compare rd, FMUL8X16 rd)
+Unknown opcode whose fields match a GA result and LW2               0         0
+Unknown opcode over an older GA producer, whose killed readers      2         0
+take the GA result
+Killed producers and readers around the kill window                 4         0
+Trapping FA producer at distances 3 to 6                            2         0
+Trapping FM producer at distances 4 to 7                            2         0
+Disabled GM producer (never chosen) and disabled GM reader          1         0
+(counted)
+Core reset with source events in flight, first pick at E2 reading   1         1
+the first load
+==================================================================  ========  ========
+
+Two more phases follow. Operations across the fall of the counter clear each
+read their thread's result from distance 4 and the load of their own row,
+with the counters on codes 13, 2, 14 and 4. The row in which the clear falls
+in ``clk`` is known only to about 13 rows, so the counts are ranges, and the
+testbench checks that the code 13 count exceeds the code 2 count, and the
+code 14 count the code 4 count, by exactly one. Random traffic with traps
+and reads of LW2 is then read in mid-traffic and exactly. The ring test of
+the patched bench also reads codes 13 and 14 in its third counter phase.
+
+6.3 Results
+-----------
+
+The patched bench was run on the patched RTL with
+``signoff run signoff/fgu_eco1.toml --only lock,design,bench,coverage,mutants``.
+All nine runs passed, in 0.42 s together. Lines were covered to 99.8% (555 of
+556) and branches to 99.7% (305 of 306), the one miss being the else arm of
+``counters_for`` as in release 1.0. Mutants were caught 27 of 30 (one more
+proved equivalent) and 18 of 20 in control logic, with the same five
+survivors as the release 1.0 draw (section 4.1).
+
+Built against the release 1.0 RTL, which counts nothing under codes 13 and
+14, the patched bench failed ``test=events`` at its first read
+(``ring response of row 412: expected 22400000006 (data up to 00000006) got
+22400000000``) and ``test=ring`` at row 4980. Its other seven runs passed
+there, which shows that the counting edges of codes 2 and 4 to 8 match the
+release 1.0 RTL. Four deliberately wrong copies of the model wrote
+``test=events`` vectors that failed on the patched RTL: codes 13 and 14
+counted at c+3, events kept through a core reset, a kill window that clears
+one row late, and an FA trap that clears at age 7.
+
+6.4 Open points
+---------------
+
+The model leaves two outcomes open, and such a read is judged as a range.
+The specification does not say which source a producer takes inside its own
+use latency (an FA producer at distance 1 or 2), which only a killed or
+trapping producer can reach. It also does not say whether a killed FA
+producer that would trap clears its write valid at age 6. The first occurs 4
+times in ``test=ring``, 7 in ``test=config``, 7 in ``test=resets`` and 12 in
+``test=traps``, and widens one range of the ring test by 2. Each directed
+case runs at one placement of threads, registers and rows, and code 14 is
+counted only in ``test=ring`` and ``test=events``.

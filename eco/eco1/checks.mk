@@ -1,0 +1,18 @@
+# ============================================================================
+# checks.mk   Project scripts on the ECO 1 database
+# ============================================================================
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+OPENROAD    := openroad -no_init -exit
+
+export BUILD_DIR := build/fgu_eco1
+
+# Outputs apart from those of the release 1.0 database
+override CHECKS_LOGS    := build/checks-eco1/logs
+override SCAN_DIR       := build/checks-eco1/scan
+override FOUR_STATE_DIR := build/checks-eco1/four_state
+override WHITEBOX_DIR   := build/checks-eco1/whitebox
+override GM_CARRY_DIR   := build/checks-eco1/gm_carry
+override FOUR_STATE_RTL := $(sort $(wildcard $(BUILD_DIR)/src/rtl/*.v)) rtl/macros/fakeregfile_64x64.v
+
+include scripts/checks.mk
