@@ -113,9 +113,26 @@ proc microns {rect} {
         {format %.3f [expr {double($value) / $::dbu}]}]
 }
 
+# Cells named in the file PICTURE_MARK, one a line, get a mark of their own
+set marked {}
+if {[info exists ::env(PICTURE_MARK)]} {
+    set mark_file [open $::env(PICTURE_MARK)]
+    foreach name [split [string trim [read $mark_file]] \n] {
+        dict set marked $name 1
+    }
+    close $mark_file
+}
+
+# Fill would cover the placement, so it is left out.
 set handle [open $::env(PICTURE_BOXES) w]
 puts $handle "die [microns [$block getDieArea]]"
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
+    if {[dict exists $marked [$inst getName]]} {
+        puts $handle "mark [$inst getName] [microns [$inst getBBox]]"
+    }
     if {[[$inst getMaster] isBlock]} {
         puts $handle "macro [$inst getName] [microns [$inst getBBox]]"
     } else {

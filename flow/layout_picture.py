@@ -40,6 +40,7 @@ text_colour = "#303030"
 cells = {}
 macros = []
 pins = []
+marks = []
 with open(boxes) as handle:
     for line in handle:
         kind, name, *numbers = line.split()
@@ -54,6 +55,8 @@ with open(boxes) as handle:
             macros.append((name, box))
         elif kind == "pin":
             pins.append((name, box))
+        elif kind == "mark":
+            marks.append(box)
 
 drawn = {unit for label, colour, units in groups for unit in units}
 if set(cells) - drawn:
@@ -110,6 +113,15 @@ for name, box in macros:
     top_cell.shapes(layer("register file macro", macro_fill, macro_edge)).insert(box)
     copy_bank = name.split(".")[-2][-2:].upper()
     text(copy_bank, box.center().x, box.center().y, anchor="centre")
+
+# Marked cells are well under a pixel, so each gets a square of 6 pixels.
+mark_colour = "#000000"
+mark_label = "ECO 1 cells"
+for box in marks:
+    centre = box.center()
+    size = 3 / scale
+    shape = pya.DBox(centre.x - size, centre.y - size, centre.x + size, centre.y + size)
+    top_cell.shapes(layer(mark_label, mark_colour)).insert(shape)
 
 # ============================================================================
 # Pins
@@ -173,6 +185,8 @@ for side in ("north", "south", "east", "west"):
 # ============================================================================
 entries = [(label, colour, colour) for label, colour, units in groups]
 entries.insert(5, ("register file macro", macro_fill, macro_edge))
+if marks:
+    entries.append((mark_label, mark_colour, mark_colour))
 swatch = 12 / scale
 row_pitch = 22 / scale
 columns = [entries[index:index + 3] for index in range(0, len(entries), 3)]

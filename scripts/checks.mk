@@ -68,6 +68,9 @@ clone-list-bad: $(CHECKS_DB) $(CHECKS_SYNTH)
 	! $(call checks_env,$<) CHECK_OUT=build/checks/bad CHECK_DAMAGE=tests/cases/clone_list_dead_copy.tcl \
 	    $(OPENROAD) scripts/clone_list.tcl > $(CHECKS_LOGS)/clone_list_dead_copy.log 2>&1
 	grep -q 'opa_r_fm\[0\]_reg drives nothing' $(CHECKS_LOGS)/clone_list_dead_copy.log
+	! $(call checks_env,$<) CHECK_OUT=build/checks/bad CHECK_DAMAGE=tests/cases/clone_list_other_input.tcl \
+	    $(OPENROAD) scripts/clone_list.tcl > $(CHECKS_LOGS)/clone_list_other_input.log 2>&1
+	grep -q '_clone[0-9]*_\?[a-z_]*.* does not take the D net of' $(CHECKS_LOGS)/clone_list_other_input.log
 
 # ============================================================================
 # Four-state simulation of the RTL
