@@ -496,7 +496,47 @@ File               View                           Corner or mode               W
 ``make check-views`` checks the abstract and both models (section 4.4). It is
 one of ``make checks`` and so runs in ``make signoff``.
 
-8. Estimates and Unchecked Items
+8. Release 1.1
+==============
+
+Release 1.1 is release 1.0 with ECO 1, which gives the counters event codes
+13 and 14 (specification, section 7.2, and interface document, section
+3.3). Codes 0 to 12 count as before. ECO 1 adds 32 cells to the release 1.0
+database in free sites and removes two tie cells, and no other cell moves.
+The ports, pins, pin order and outline are unchanged, so the core's
+floorplan, pin assignment and supply connection stay as they are.
+
+The views of release 1.1 are written by ``make eco1`` into
+``build/fgu_eco1/views/`` in the same way as those of release 1.0. They
+compare with the views of release 1.0 as follows.
+
+=================  ==================================================================
+File               Release 1.1 against release 1.0
+=================  ==================================================================
+``fgu.lef``        identical
+``fgu.sdc``        identical
+``fgu_SS.lib``     the same pins and arcs; values move by at most 3.3 ps
+                   (clock-to-output of ``lsu_ld_ready[0]``), and the area by 4.3 um2
+``fgu_FF.lib``     the same pins and arcs; values move by at most 1.6 ps
+                   (clock-to-output of ``lsu_ld_ready[0]``)
+``fgu.v``          32 cells more and 2 tie cells fewer
+``fgu.spef``       the new nets and the nets that were routed again
+``fgu.gds``        the new cells and wires
+=================  ==================================================================
+
+The timing values move because the wires of ECO 1 change the extracted
+capacitance of nets of the clock tree nearby, the root net ``clk`` among
+them (7.47 fF in release 1.0, 7.78 fF in release 1.1), which shifts the
+insertion delay of the output flops by a few picoseconds.
+
+For the core, the two new registers sit on a leaf of the ungated clock tree
+and in scan chain 5, which grows from 424 to 426 flops (626 shift cycles in
+the shift simulation). Sign-off of the ECO database gives setup of +21.1 ps
+at SS, hold of +9.7 ps at FF and clock skew of 78.4 ps (run eco1-main3), and
+the read-back of its models passes at SS and FF. The record of ECO 1 is
+runs/eco1.rst.
+
+9. Estimates and Unchecked Items
 ================================
 
 The following figures are estimates, or were not checked:

@@ -326,7 +326,12 @@ that will trap is still chosen at distances 3 and 4 (FA) or 4 and 5 (FM). A
 kill window that opens in cycle k (section 8.2) clears the write valids of the
 killed producers at the edge that ends cycle k, so a consumer whose D stage is
 cycle k still chooses them. Such a consumer is itself killed and writes
-nothing, so only the event counts of section 7.2 show the choice.
+nothing, so only the event counts of section 7.2 show the choice. A trap
+clears the write valid at its age whether or not the producer is also being
+killed. A producer that matches inside its own use latency, which the pick
+unit allows only for a producer that is killed or unfinished, gives the
+operand no source, unless a load in LW2 matches as well, so that operand
+counts under neither code 13 nor code 14.
 
 The selects are one-hot, computed in D and R from the tags of each age, and
 registered. Only the late results arrive late, and they enter the last AND-OR

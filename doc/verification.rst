@@ -432,6 +432,16 @@ build of its simulator. The database of fe5fde1 is still in the build
 cache, but the check reports only the registers and the cycle of each
 difference, and a new run on that database cannot show those states.
 
+The same kind of difference returned on the netlist of ECO 1 (runs/eco1.rst,
+run eco1-main3): 27 registers of ``u_gmul`` in cycle 166, each of them
+proved equal by the same check, on a netlist that keeps release 1.0's 11
+clones of ``u_bypass.opa_r_gm`` unchanged. ``make clone-list`` now checks
+that every flow clone takes its original's D net, ahead of repair buffers,
+and a clock from the same gate or root, so a clone and its original hold
+the same value from the first edge that loads them. With every next state
+proved equal, only start states that differ can make the runs differ, which
+fits the suspected cause, but the check's own runs were again not repeated.
+
 ``scripts/check_gm_carry.py`` (``make check-gm-carry``) proves those four
 points, and stood in for the item while it was open. It
 proves with ``yosys sat`` that the four carries of the RTL are 0 for every
@@ -563,14 +573,24 @@ release 1.0 RTL. Four deliberately wrong copies of the model wrote
 counted at c+3, events kept through a core reset, a kill window that clears
 one row late, and an FA trap that clears at age 7.
 
+The ECO configuration's whole sign-off run (run eco1-main3) ran the nine
+runs on the patched netlist of ``files.synth`` and on the final netlist of
+the ECO database, each from three random starts and from all ones, and all
+18 items of ``gatesim`` passed. Its ``equiv`` check proved the ECO database
+equal to the patched netlist. Its ``rtl`` check is open on its random runs
+(section 4.3). ``make eco1-checks`` ran the scan shift through all eight
+chains of the ECO netlist (chain 5 now 426 flops, 626 shift cycles), and
+the four-state and white-box runs of the patched RTL, and all passed.
+
 6.4 Open points
 ---------------
 
-The model leaves two outcomes open, and such a read is judged as a range.
-The specification does not say which source a producer takes inside its own
-use latency (an FA producer at distance 1 or 2), which only a killed or
-trapping producer can reach. It also does not say whether a killed FA
-producer that would trap clears its write valid at age 6. The first occurs 4
+The model leaves two outcomes open, and such a read is judged as a range:
+the source of an operand whose producer matches inside its own use latency
+(an FA producer at distance 1 or 2), which only a killed or trapping
+producer can reach, and whether a killed FA producer that would trap clears
+its write valid at age 6. The model was written before section 4.2 of the
+specification stated both, and it was not made exact afterwards. The first occurs 4
 times in ``test=ring``, 7 in ``test=config``, 7 in ``test=resets`` and 12 in
 ``test=traps``, and widens one range of the ring test by 2. Each directed
 case runs at one placement of threads, registers and rows, and code 14 is

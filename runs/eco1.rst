@@ -1,0 +1,132 @@
+ECO 1: Operand Source Events
+============================
+
+1. Change
+---------
+
+Release 1.1 counts two more events (specification, section 7.2): code 13, an
+operation that takes an operand from a pipe result or a hold register, and
+code 14, one that takes an operand from LW2. The RTL change
+(eco/eco1/rtl.patch) decodes in the R stage which operands the opcode
+reads, ORs the registered bypass selects of each operand, and registers the
+two events beside the others in ``u_complete``. The event registers of the
+counters already had inputs 13 and 14, tied low, so the counters are not
+changed.
+
+The patched RTL synthesized with the base's script gives 35,237 cells and
+3,280 flops (build/fgu_eco1/1_synth.v), 47 cells and 2 flops more than the
+release 1.0 netlist, and is the ECO configuration's ``files.synth``. The
+ECO database places 38,814 cells, release 1.0's 38,784 with 32 added and 2
+removed.
+
+2. ECO script
+-------------
+
+eco/eco1/eco1.tcl works on build/fgu/final.odb, the database of release 1.0,
+and finds every cell and net by query: the event registers' AND gates and
+their tie cells, the flops of the bypass selects, the opcode, the op-writes,
+compare and valid flags of the R stage, and the buffered copies of the true
+select and opcode nets nearest to each new gate. It adds the cells below.
+
+==============================================  =====  ==========================
+Function                                        Cells  Masters
+==============================================  =====  ==========================
+Pipe source of each operand, 9 selects ORed     12     NOR3x1, NAND3x1
+Operands read: rs2, rs1 (not unary), rd         10     NAND2x1, AO21x1, NAND3x1,
+(STORE 0x0F, PDIST 0x21)                               AND2x2, AND4x1, NOR2x1,
+                                                       OR4x1, OR2x2
+Valid and out of reset                          1      NOR2x1
+Events 13 and 14, next state                    4      AO222x2, AND2x2
+Event registers ``u_complete.events[13]``,      2      SDFHx1
+``[14]``
+Inverters from QN to the counters' inputs       2      INVx1
+Total                                           32
+==============================================  =====  ==========================
+
+Each new cell takes fill sites, or the site of a removed tie cell, in the row
+nearest to the centre of its pins' other ends. No cell of release 1.0 moves.
+161 fill cells are taken out under the new cells and 5 put back in the
+remainders. The two registers join chain 5 right after
+``u_counters.event_r[13]`` and ``event_r[14]``, on their clock leaf
+(``clknet_leaf_48_clk_regs``) and scan-enable nets. The incremental global
+route follows every edit, and only the 77 nets with new pins lose their
+wires before the detailed route, which ended with no violation after five
+iterations. eco/eco1/eco1_final.tcl then reads the extracted parasitics and
+stops the build if a path into or out of a new register keeps less than
+10 ps of hold, setup is missed at SS, or a slew or capacitance limit is
+broken. No repair was needed: the worst such hold was +15.1 ps
+(``u_complete.events[14]_reg/SI``) and the new registers' D pins had +561 ps
+of setup.
+
+3. Runs
+-------
+
+==============  ===============================================================
+Run             What happened
+==============  ===============================================================
+eco1-main1      rd read from the R-stage store run bit. 29 nets were left open:
+                the incremental global route was started after the edits, so
+                the new nets had no guides. equiv failed on both event
+                registers: the run bit and the opcode are separate registers,
+                and the RTL decodes STORE from the opcode.
+eco1-main2      stopped at routing once the equiv cause was known
+eco1-main3      STORE decoded from the opcode (3 more cells), the incremental
+                global route started before the edits. Sign-off open on the
+                rtl check's random runs only (section 4).
+==============  ===============================================================
+
+4. Results
+----------
+
+Sign-off of eco1-main3 (``signoff run signoff/fgu_eco1.toml``,
+build/signoff-eco1-try2) passed 28 checks and failed two: record, since
+runs/signoff.csv had no row for the configuration yet, and rtl. The frozen
+table and its goals gave the following.
+
+===================  =====  ==========
+Figure               Value  Goal
+===================  =====  ==========
+``cells_moved``      0      0
+``cells_added``      32     at most 80
+``cells_removed``    2      (the tie cells, listed under ``except``)
+``cells_resized``    0
+``nets_rerouted``    105    at most 120
+===================  =====  ==========
+
+Timing before and after, as sign-off reads it:
+
+====================  ====================  ====================
+Figure                Release 1.0 (final-4)  ECO 1 (eco1-main3)
+====================  ====================  ====================
+Setup, SS             +21.2 ps              +21.1 ps
+Setup, TT / FF        +232.3 / +312.8 ps    +231.1 / +311.4 ps
+Hold, FF              +9.6 ps               +9.7 ps
+Hold, TT / SS         +18.2 / +28.6 ps      +18.3 / +28.5 ps
+Clock skew            78.2 ps               78.4 ps
+Port skew             19.8 ps               19.9 ps
+Cell area             4935.6 um2            4939.9 um2
+Power                 28.4 mW               28.4 mW
+IR drop, VDD          0.80%                 0.80%
+====================  ====================  ====================
+
+equiv proved the ECO netlist equal to the patched RTL's netlist, every
+register, clock, reset and output. The rtl check proved 3,398 of 3,402
+registers' next states equal to the patched RTL and left the four GM
+lane-top carries to its random runs, which then reported 27 registers of
+``u_gmul`` (``gm_x2_dist_carry[3]``, ``gm_x2_dist_sum[2]`` and others)
+different in cycle 166. Every one of them is a register whose next state the
+check proved equal, so the difference needs start states that differ. The
+only registers that the netlist adds to the RTL's, besides the scan lockup
+latch, are the flow clones of the operand registers, which release 1.0 has
+as well, and ``make clone-list`` shows that each takes its original's D net
+and clock root. The item stands in signoff/pending as a tool row, with
+``make check-gm-carry`` and ``make clone-list`` in its place. The same check
+passed on the release 1.0 netlist of final-4 with the same clones, and its
+random draw changes with the netlist, so it cannot be judged by running it
+again.
+
+The own scripts (``make eco1-checks``) passed on the ECO database: clock
+report, stage table, clone list, scan shift through 8 chains (chain 5 now
+426 flops, the others 424 and 423, 626 shift cycles), four-state and
+white-box runs of the patched RTL, the GM carry proof and the read-back of
+the views at SS and FF.

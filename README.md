@@ -18,7 +18,13 @@ flow/layout_boxes.tcl and flow/layout_picture.py generate it in `make final`.
 
 ## Status
 
-The block is **signed off**. `make signoff` was run from a clean clone of
+Release 1.0 is **signed off**, and release 1.1 (ECO 1, which adds event codes
+13 and 14 to the counters) is built on its database and is **open on one tool
+item**: sign-off of the ECO database passes every check except rtl, whose
+random runs report registers of u_gmul that the same check proves equal
+(section Release 1.1). The rest of this section is about release 1.0.
+
+Release 1.0: `make signoff` was run from a clean clone of
 commit be5f5f8 with build/ empty (run final-4, 48 minutes). It built every
 stage from synthesis to GDS, the views, the whole sign-off run with
 `--record` and the own scripts. Sign-off ended in **SIGNOFF PASS**, with 28
@@ -34,13 +40,15 @@ final-5, 50 minutes), passed with identical databases and figures
 (runs/clean_rebuild_be5f5f8.rst, section 5).
 
 The earlier clean rebuild of run final-2 (commit fe5fde1) ended open on two
-items, both now closed (runs/ring_pins_and_hold.rst): the read-back miss at
-its cause, and the rtl item because the check passes on the new netlist,
-while the cause of its earlier differences was not found:
+items, both closed for release 1.0 (runs/ring_pins_and_hold.rst): the
+read-back miss at its cause, and the rtl item because the check passes on
+the new netlist. The suspected cause of its earlier differences could not
+be tested (doc/verification.rst, section 4.3), and the same kind of
+difference returns on the ECO 1 netlist:
 
 | item | figure in final-2 | now |
 |---|---|---|
-| `fgu:rtl:random` (tool) | sign-off's rtl check left 3 compare points undecided and its random runs reported registers of u_gmul different in one cycle | on the netlists of final-3 and final-4 the same signoff 1.6d finds no difference in its 64 random runs; 4 points (`gm_x2_mul_carry[15]`, `[31]`, `[47]`, `[63]`, which synthesis ties low) rest on those runs, and `make check-gm-carry` proves them 0 in the RTL and tied low in the netlist. The cause of the earlier differences was not found |
+| `fgu:rtl:random` (tool) | sign-off's rtl check left 3 compare points undecided and its random runs reported registers of u_gmul different in one cycle | on the netlists of final-3 and final-4 the same signoff 1.6d finds no difference in its 64 random runs; 4 points (`gm_x2_mul_carry[15]`, `[31]`, `[47]`, `[63]`, which synthesis ties low) rest on those runs, and `make check-gm-carry` proves them 0 in the RTL and tied low in the netlist. The suspected cause was not tested |
 | `check_views` | `ring_out_data[5]`: model 5.6 ps (SS) and 2.8 ps (FF) slower than the block at the SDC's load, over the bar of 4.9 and 2.7 ps | the ring pins stand four tracks apart, every ring output buffer within 3.5 um of its pin, and the worst excess is 1.45 ps on the ring and 3.8 ps on any output (bar 12.4 ps); both models pass |
 
 Hold at FF was +5.6 ps after routing with the ring pins spread (run main-7,
@@ -57,10 +65,17 @@ the routed database (runs/ring_pins_and_hold.rst), and main-8 and its clean
 rebuild final-4 identical ones through the final database, netlist and DEF
 (runs/clean_rebuild_be5f5f8.rst).
 
-Known weaknesses:
+Known weaknesses of release 1.0, which stay in release 1.1 and are left
+for a later release:
 
 - Hold at FF has 9.6 ps of slack, on the path from the `scan_in[5]` pin
   into the first flop of chain 5; setup at SS has 21.2 ps.
+- Flop insertion delay runs from 207.8 to 323.0 ps against the limit of
+  350 ps, a spread of 115 ps, and clock skew as sign-off measures it is
+  78.2 ps.
+- The worst setup path loses 62 ps to skew: `u_bypass.opb_r_fm[30]` is
+  clocked at 289 ps through the bypass's FM gate and three buffers, and
+  `u_fmul.fm_x2_pp_sum[41]` at 227 ps (runs/reports_final4.txt).
 - The register file macro has only a typical view and no layout, so power,
   IR drop and the figures on its paths are estimates.
 - Sign-off's mutant figures keep the survivors that only the white-box runs
@@ -72,6 +87,11 @@ Known weaknesses:
 - The worst SE pin slew is 219.8 ps, under the flow's own 288 ps bar but
   with less margin than final-2's 83.9 ps: one BUFx5 drives 39 SE pins of
   the multiplier's exponent registers.
+- The locked limits give `cells = 96000` as "twice the planned 48,000
+  placed cells", but sign-off reads `cells` as the planned size itself, so
+  its size bar (1.5 times, 144,000) is twice as loose as meant. The size
+  check passes at 32,210 logic cells either way, and the locked file is
+  kept as it is.
 
 ## Release 1.0
 
@@ -105,6 +125,50 @@ release database, written by `make checks`.
 | `fgu.v` | netlist |
 | `fgu.spef` | extracted parasitics |
 | `fgu.sdc` | constraints of the `func` mode |
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with ECO 1, a functional change made on the
+release 1.0 database after hand-off. It gives the counters two event codes
+(specification, section 7.2): code 13 counts operations that take an operand
+from a pipe result or a hold register, and code 14 those that take one from
+LW2. Codes 0 to 12 count as before, and the ports, pins, pin order and
+outline are unchanged. doc/integration.rst, section 8, lists what changed
+for the core and which views differ, and runs/eco1.rst is the record.
+
+Release 1.0 stays as it is and is rebuilt by the same `make`. The RTL, model
+and testbench changes of release 1.1 are patches in eco/eco1/, which
+`make eco1-src` applies to copies under build/fgu_eco1/src/. The ECO is the
+script eco/eco1/eco1.tcl on build/fgu/final.odb: it adds 2 scan registers,
+28 gates and 2 inverters in free sites by query, removes the two tie cells
+that held event inputs 13 and 14 low, moves no cell, stitches the registers
+into chain 5 and onto a clock leaf, and routes again only the nets whose pins
+changed. The patched RTL, synthesized with the base's script, is the ECO
+configuration's netlist for `equiv`, and signoff/fgu_eco1.toml holds the
+frozen table with release 1.0's database as its start.
+
+Sign-off of the ECO database (run eco1-main3) passed 28 checks, frozen,
+equiv, timing, DRC and LVS among them, and every own script passed on it
+(`make eco1-checks`). It failed on rtl, whose random runs reported 27
+registers of u_gmul different in cycle 166, every one of them a register
+whose next state the check proves equal to the RTL. The item stands open in
+signoff/pending as a tool row, with `make check-gm-carry` and
+`make clone-list` in its place, so release 1.1 is not signed off and its
+release run cannot pass while the row is open.
+
+| figure | release 1.0 (final-4) | release 1.1 (eco1-main3) |
+|---|---|---|
+| setup at SS | +21.2 ps | +21.1 ps |
+| hold at FF | +9.6 ps | +9.7 ps |
+| cells moved, added, removed | | 0, 32, 2 (goal: 0, at most 80) |
+| nets routed again | | 105 (goal: at most 120) |
+| placed cells | 38,784 | 38,814 |
+| scan chains | 7 of 424 and 1 of 423 flops | chain 5 at 426, the others unchanged |
+| power, IR drop on VDD | 28.4 mW, 0.80% | 28.4 mW, 0.80% |
+
+The views of release 1.1 are written by `make eco1` into
+build/fgu_eco1/views/, with the same files as release 1.0. The LEF and SDC
+are identical to release 1.0's.
 
 ## Targets and results
 
@@ -140,7 +204,9 @@ runs/reports_final4.txt.
 
 ## Using the repository
 
-The test command that CI runs is `make test`.
+The test command that CI runs is `make test`. CI (.ci/run) also runs the
+flow to global placement with its early checks, and applies the release 1.1
+patches and runs the ECO configuration's lock, design and bench.
 
 | command | what it does |
 |---|---|
@@ -151,8 +217,12 @@ The test command that CI runs is `make test`.
 | `make final` | clock tree, global and detailed routing, ECO and its threshold swaps, fill, GDS and the layout picture |
 | `make views` | GDS, LEF, Liberty at SS and at FF (one corner a session, no driving cell on the clocks), netlist, SPEF and SDC in build/fgu/views/ |
 | `make checks` | the project's own scripts: clock report with the SE slew, stage table, clone list, scan shift, four-state simulation, white-box runs, GM carry proof and the read-back of the views; `make checks-bad` runs each on its bad input |
-| `make signoff` | everything above from a clean checkout, then the whole sign-off run with `--record` and every own script |
+| `make signoff` | everything above from a clean checkout, then the whole sign-off run with `--record` and every own script, then the same for ECO 1 |
 | `make release` | the whole sign-off run with the release bars, on the built database |
+| `make eco1-src` | the release 1.1 patches applied to copies of rtl/, tb/ and model/ in build/fgu_eco1/src/, and the patched vectors |
+| `make eco1` | ECO 1 on the release 1.0 database: patched netlist, ECO, final database, GDS, picture and views in build/fgu_eco1/ |
+| `make eco1-signoff` | the whole sign-off run of signoff/fgu_eco1.toml with `--record`, then `make eco1-checks`, the own scripts on the ECO database and the patched RTL |
+| `make eco1-release` | the ECO configuration with the release bars |
 | `make excerpts RUN=NAME` | short report excerpts of the last sign-off run (worst setup and hold paths, layer usage, insertion delay, utilization) into runs/reports_NAME.txt |
 
 The project needs these tools: the sign-off command `signoff`, Yosys (with
@@ -174,6 +244,7 @@ The block is flat, so a flat timing run across a hierarchy does not apply.
 | constraints/ | SDC of the func and shift modes |
 | flow/ | one Tcl script for each stage of the flow |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration, locked limits and the pending list |
+| signoff/ | sign-off configurations of release 1.0 and ECO 1, locked limits and the pending list |
+| eco/eco1/ | ECO 1 of release 1.1: RTL, model and testbench patches, the ECO scripts, its design file and make rules |
 | doc/ | specification, interface, integration datasheet, verification and design review |
 | runs/ | run table, run records, report excerpts (runs/reports_final4.txt, written by scripts/report_excerpts.py), the stage table, the clone list and the layout picture |
