@@ -473,7 +473,9 @@ multiplier stage's clock gate. The four-state simulation
 resets, with loads, operations of every pipe, an unknown opcode and ring
 packets. It fails when ``cmpl_*``, ``lsu_ld_ready``, ``lsu_st_*`` or
 ``ring_out_*`` is unknown after reset or a valid never rises. Its bad input removes the reset of
-the ring control register. Both passed in run final-4, the scan shift through
+the ring control register. ``make check-four-state-netlist`` runs the same
+testbench on the final netlist with the kit's cell models, and its bad input
+ties the D pin of ``u_issue.w1_valid_reg`` to X. Both passed in run final-4, the scan shift through
 8 chains in 624 shift cycles, and each failed on its bad input when ``make
 checks-bad`` was run on the same database.
 

@@ -12,14 +12,16 @@ CHECKS_LOGS  := build/checks/logs
 checks_env = CHECK_DB=$(1) CHECK_SYNTH=$(CHECKS_SYNTH) CHECK_OUT=$(CHECKS_OUT) $(if $(CHECKS_SPEF),CHECK_SPEF=$(CHECKS_SPEF))
 
 .PHONY: checks checks-bad check-clock check-clock-bad check-stages check-stages-bad clone-list clone-list-bad \
-    check-four-state check-four-state-bad check-views check-views-bad check-whitebox check-whitebox-bad \
+    check-four-state check-four-state-bad check-four-state-netlist check-four-state-netlist-bad check-views check-views-bad \
+    check-whitebox check-whitebox-bad \
     check-gm-carry check-gm-carry-bad
 
-checks: check-clock check-stages clone-list check-scan check-four-state check-whitebox check-gm-carry check-views
+checks: check-clock check-stages clone-list check-scan check-four-state check-four-state-netlist check-whitebox check-gm-carry \
+    check-views
 
 # Every target here must fail on its bad case.
-checks-bad: check-clock-bad check-stages-bad clone-list-bad check-scan-bad check-four-state-bad check-whitebox-bad \
-    check-gm-carry-bad check-views-bad
+checks-bad: check-clock-bad check-stages-bad clone-list-bad check-scan-bad check-four-state-bad check-four-state-netlist-bad \
+    check-whitebox-bad check-gm-carry-bad check-views-bad
 
 include scripts/scan_shift.mk
 
@@ -97,6 +99,26 @@ check-four-state-bad:
 	$(call four_state_compile,$(filter-out rtl/fgu_ring.v,$(FOUR_STATE_RTL)) $(FOUR_STATE_DIR)/fgu_ring.v,lost_reset)
 	! $(call four_state_run,lost_reset)
 	grep -q 'FAIL four_state' $(FOUR_STATE_DIR)/lost_reset.log
+
+# The same testbench on the final netlist, with the kit's cell models, so
+# that the reset of every valid flop is judged in the layout as well.
+FOUR_STATE_NETLIST ?= $(BUILD_DIR)/final.v
+
+four_state_netlist_compile = iverilog -g2005 -s four_state_tb -o $(FOUR_STATE_DIR)/$(2).vvp scripts/four_state_tb.v $(1) \
+    $(SCAN_DIR)/cells.v rtl/macros/fakeregfile_64x64.v 2>&1 | { grep -v 'sorry: ifnone' || true; }
+
+check-four-state-netlist: $(FOUR_STATE_NETLIST) $(SCAN_DIR)/cells.v
+	@mkdir -p $(FOUR_STATE_DIR)
+	$(call four_state_netlist_compile,$(FOUR_STATE_NETLIST),netlist)
+	$(call four_state_run,netlist)
+
+check-four-state-netlist-bad: $(FOUR_STATE_NETLIST) $(SCAN_DIR)/cells.v
+	@mkdir -p $(FOUR_STATE_DIR)
+	sed -f tests/cases/four_state_netlist_lost_reset.sed $(FOUR_STATE_NETLIST) > $(FOUR_STATE_DIR)/lost_reset.v
+	! cmp -s $(FOUR_STATE_NETLIST) $(FOUR_STATE_DIR)/lost_reset.v
+	$(call four_state_netlist_compile,$(FOUR_STATE_DIR)/lost_reset.v,netlist_lost_reset)
+	! $(call four_state_run,netlist_lost_reset)
+	grep -q 'FAIL four_state' $(FOUR_STATE_DIR)/netlist_lost_reset.log
 
 # ============================================================================
 # Views read back around a top

@@ -216,7 +216,7 @@ patches and runs the ECO configuration's lock, design and bench.
 | `make place` | synthesis, floorplan, power grid and placement into build/fgu/ |
 | `make final` | clock tree, global and detailed routing, ECO and its threshold swaps, fill, GDS and the layout picture |
 | `make views` | GDS, LEF, Liberty at SS and at FF (one corner a session, no driving cell on the clocks), netlist, SPEF and SDC in build/fgu/views/ |
-| `make checks` | the project's own scripts: clock report with the SE slew, stage table, clone list, scan shift, four-state simulation, white-box runs, GM carry proof and the read-back of the views; `make checks-bad` runs each on its bad input |
+| `make checks` | the project's own scripts: clock report with the SE slew, stage table, clone list, scan shift, four-state simulation of the RTL and of the final netlist, white-box runs, GM carry proof and the read-back of the views; `make checks-bad` runs each on its bad input |
 | `make signoff` | everything above from a clean checkout, then the whole sign-off run with `--record` and every own script, then the same for ECO 1 |
 | `make release` | the whole sign-off run with the release bars, on the built database |
 | `make eco1-src` | the release 1.1 patches applied to copies of rtl/, tb/ and model/ in build/fgu_eco1/src/, and the patched vectors |
