@@ -12,7 +12,7 @@ ECO1_SOURCES := $(RTL) $(wildcard rtl/macros/*.v) $(wildcard tb/*) $(wildcard mo
 
 .PHONY: eco1 eco1-src eco1-synth eco1-views eco1-signoff eco1-checks eco1-checks-bad eco1-release
 
-eco1: $(ECO1_DIR)/final.gds $(ECO1_VIEWS)/fgu.lef runs/fgu_eco1_layout.png
+eco1: $(ECO1_DIR)/1_synth.v $(ECO1_DIR)/final.gds $(ECO1_VIEWS)/fgu.lef runs/fgu_eco1_layout.png
 
 define eco1_logged
 	@mkdir -p $(ECO1_LOGS)
@@ -81,7 +81,8 @@ $(ECO1_DIR)/final.gds: $(ECO1_DIR)/final.odb
 	    -rd in_files="$(LAYOUT_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(ECO1_DIR)/fgu.lyt \
 	    -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py,8_gds)
 
-runs/fgu_eco1_layout.png: $(ECO1_DIR)/final.odb flow/layout_boxes.tcl flow/layout_picture.py
+# The units of the cells come from the patched synthesis.
+runs/fgu_eco1_layout.png: $(ECO1_DIR)/final.odb $(ECO1_DIR)/1_synth.v flow/layout_boxes.tcl flow/layout_picture.py
 	$(call eco1_logged,BUILD_DIR=$(ECO1_DIR) PICTURE_DB=$< PICTURE_BOXES=$(ECO1_DIR)/layout_boxes.txt \
 	    PICTURE_MARK=$(ECO1_DIR)/eco1_cells.txt \
 	    $(OPENROAD) flow/layout_boxes.tcl,8_picture_boxes)
@@ -105,15 +106,15 @@ eco1-views: $(ECO1_VIEWS)/fgu.lef
 # ============================================================================
 # Sign-off of release 1.1
 # ============================================================================
-eco1-signoff: eco1 $(ECO1_DIR)/1_synth.v
+eco1-signoff: eco1
 	status=0; \
 	$(SIGNOFF) run signoff/fgu_eco1.toml -j $(CORES) --out build/signoff-eco1-full --record -v || status=1; \
 	$(MAKE) -k eco1-checks || status=1; \
 	exit $$status
 
-eco1-release: eco1 $(ECO1_DIR)/1_synth.v
+eco1-release: eco1
 	$(SIGNOFF) run signoff/fgu_eco1.toml -j $(CORES) --out build/signoff-eco1-release --release -v
 
 # The project's own scripts on the ECO database and the patched RTL
-eco1-checks: eco1 $(ECO1_DIR)/1_synth.v
+eco1-checks: eco1
 	$(MAKE) -k -f eco/eco1/checks.mk checks
