@@ -439,8 +439,17 @@ clones of ``u_bypass.opa_r_gm`` unchanged. ``make clone-list`` now checks
 that every flow clone takes its original's D net, ahead of repair buffers,
 and a clock from the same gate or root, so a clone and its original hold
 the same value from the first edge that loads them. With every next state
-proved equal, only start states that differ can make the runs differ, which
-fits the suspected cause, but the check's own runs were again not repeated.
+proved equal, only start states that differ can make the runs differ.
+
+The suspected cause was then probed with the check itself on a copy of the
+ECO database (``make eco1-rtl-probe``, scripts/rtl_clone_probe.tcl). In the
+copy, every load of the 11 GM operand clones moves to its original's QN net,
+so the clones feed no logic and the netlist's function is unchanged. The rtl
+check passed on that copy with no difference in its 64 random runs, where it
+had found 27 on the ECO database itself. The copy also leaves 7 fewer
+registers to compare (3,395 against 3,402), so the draw is not exactly the
+same, and the result supports the suspected cause without proving it. The
+check's own random runs still cannot be repeated or traced.
 
 ``scripts/check_gm_carry.py`` (``make check-gm-carry``) proves those four
 points, and stood in for the item while it was open. It

@@ -73,6 +73,13 @@ eco1-main2      stopped at routing once the equiv cause was known
 eco1-main3      STORE decoded from the opcode (3 more cells), the incremental
                 global route started before the edits. Sign-off open on the
                 rtl check's random runs only (section 4).
+final-6         ``make signoff`` from a clean clone of 1fa6442: release 1.0
+                signed off again, byte-identical to final-4 through
+                final.odb, final.v and final.def. The ECO part stopped at the
+                layout picture, whose rule lacked the patched synthesis. After
+                that rule was mended (fabc5dd), ``make eco1-signoff`` in the
+                same tree gave the ECO databases of eco1-main3 byte for byte
+                and SIGNOFF OPEN on rtl alone, every own script passing.
 ==============  ===============================================================
 
 4. Results
@@ -121,9 +128,14 @@ latch, are the flow clones of the operand registers, which release 1.0 has
 as well, and ``make clone-list`` shows that each takes its original's D net
 and clock root. The item stands in signoff/pending as a tool row, with
 ``make check-gm-carry`` and ``make clone-list`` in its place. The same check
-passed on the release 1.0 netlist of final-4 with the same clones, and its
-random draw changes with the netlist, so it cannot be judged by running it
-again.
+passed on the release 1.0 netlist of final-4 with the same clones.
+
+A copy of the ECO database in which every load of the 11 GM operand clones
+moves to its original (``make eco1-rtl-probe``) passed the same check with
+no difference in its 64 random runs. The function is the same, so the 27
+differences come through the clones' outputs, which fits random start states
+that differ between a clone and its original. The copy leaves 7 fewer
+registers to compare, so this supports the cause without proving it.
 
 The own scripts (``make eco1-checks``) passed on the ECO database: clock
 report, stage table, clone list, scan shift through 8 chains (chain 5 now

@@ -16,3 +16,20 @@ fgu,setup_slack_ns,0.021205
 fgu,synth_cells,35190
 fgu,timed_endpoints,14822
 fgu,wire_length_um,273771
+fgu-eco1,bench_issue_to_completion_cycles,8
+fgu-eco1,bench_ops_per_kcycle,1000
+fgu-eco1,bench_steady_from_ns,209
+fgu-eco1,bench_steady_to_ns,5147
+fgu-eco1,cell_area_um2,4939.89
+fgu-eco1,core_area_um2,10445.2
+fgu-eco1,die_area_um2,11371.5
+fgu-eco1,excepted_endpoints,894
+fgu-eco1,exceptions,20
+fgu-eco1,hold_slack_ns,0.009722
+fgu-eco1,max_delays_ns,1.176
+fgu-eco1,period_ns,1.176
+fgu-eco1,power_mw,28.4053
+fgu-eco1,setup_slack_ns,0.021144
+fgu-eco1,synth_cells,35237
+fgu-eco1,timed_endpoints,14834
+fgu-eco1,wire_length_um,274907

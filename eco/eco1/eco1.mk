@@ -10,7 +10,7 @@ ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_RTL     := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL))
 ECO1_SOURCES := $(RTL) $(wildcard rtl/macros/*.v) $(wildcard tb/*) $(wildcard model/*) $(ECO1_PATCHES)
 
-.PHONY: eco1 eco1-src eco1-synth eco1-views eco1-signoff eco1-checks eco1-checks-bad eco1-release
+.PHONY: eco1 eco1-src eco1-synth eco1-views eco1-signoff eco1-checks eco1-release eco1-rtl-probe
 
 eco1: $(ECO1_DIR)/1_synth.v $(ECO1_DIR)/final.gds $(ECO1_VIEWS)/fgu.lef runs/fgu_eco1_layout.png
 
@@ -118,3 +118,18 @@ eco1-release: eco1
 # The project's own scripts on the ECO database and the patched RTL
 eco1-checks: eco1
 	$(MAKE) -k -f eco/eco1/checks.mk checks
+
+# ============================================================================
+# Probe of the rtl check's random runs
+# ============================================================================
+# The ECO database with the GM operand clones' loads moved to their
+# originals, judged by the rtl check alone (runs/eco1.rst, section 4).
+ECO1_PROBE := build/rtl-probe
+
+eco1-rtl-probe: $(ECO1_DIR)/final.odb
+	@mkdir -p $(ECO1_PROBE)
+	$(call eco1_logged,PROBE_DB=$< PROBE_OUT=$(ECO1_PROBE)/final.odb $(OPENROAD) scripts/rtl_clone_probe.tcl,rtl_probe)
+	sed -e 's#^odb   = "$(ECO1_DIR)/final.odb"#odb   = "$(ECO1_PROBE)/final.odb"#' \
+	    -e 's#^name = "fgu-eco1"#name = "fgu-eco1-probe"#' signoff/fgu_eco1.toml > $(ECO1_PROBE)/probe.toml
+	grep -q '^odb   = "$(ECO1_PROBE)/final.odb"' $(ECO1_PROBE)/probe.toml
+	$(SIGNOFF) run $(ECO1_PROBE)/probe.toml -j 4 --only rtl --out $(ECO1_PROBE)/out -v

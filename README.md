@@ -147,16 +147,28 @@ changed. The patched RTL, synthesized with the base's script, is the ECO
 configuration's netlist for `equiv`, and signoff/fgu_eco1.toml holds the
 frozen table with release 1.0's database as its start.
 
-Sign-off of the ECO database (run eco1-main3) passed 28 checks, frozen,
-equiv, timing, DRC and LVS among them, and every own script passed on it
-(`make eco1-checks`). It failed on rtl, whose random runs reported 27
-registers of u_gmul different in cycle 166, every one of them a register
-whose next state the check proves equal to the RTL. The item stands open in
-signoff/pending as a tool row, with `make check-gm-carry` and
-`make clone-list` in its place, so release 1.1 is not signed off and its
-release run cannot pass while the row is open.
+Release 1.1 is built from commit fabc5dd. Run final-6 was `make signoff`
+from a clean clone of 1fa6442 with build/ empty: release 1.0 signed off
+again (SIGNOFF PASS, 28 checks, every own script passing), and its
+final.odb, final.v and final.def are byte-identical to those of run final-4.
+The ECO part stopped at its layout picture, whose rule lacked the patched
+synthesis as a prerequisite. With that rule mended (fabc5dd),
+`make eco1-signoff` in the same tree built the rest and ended in **SIGNOFF
+OPEN**: 28 checks passed, frozen, equiv, timing, DRC and LVS among them,
+every own script passed on the ECO database (`make eco1-checks`), and rtl is
+open. Its ECO databases are byte-identical to those of run eco1-main3.
 
-| figure | release 1.0 (final-4) | release 1.1 (eco1-main3) |
+The rtl check's random runs report 27 registers of u_gmul different in
+cycle 166, every one of them a register whose next state the same check
+proves equal to the RTL. A copy of the database with the loads of the 11 GM
+operand clones moved to their originals passes the same check with no
+difference (`make eco1-rtl-probe`), which points at the check's random start
+states of the clones. The item stands open in signoff/pending as a tool row,
+with `make check-gm-carry` and `make clone-list` in its place, so release
+1.1 is not signed off and its release run cannot pass while the row is
+open.
+
+| figure | release 1.0 (final-4) | release 1.1 (final-6) |
 |---|---|---|
 | setup at SS | +21.2 ps | +21.1 ps |
 | hold at FF | +9.6 ps | +9.7 ps |
@@ -223,6 +235,7 @@ patches and runs the ECO configuration's lock, design and bench.
 | `make eco1` | ECO 1 on the release 1.0 database: patched netlist, ECO, final database, GDS, picture and views in build/fgu_eco1/ |
 | `make eco1-signoff` | the whole sign-off run of signoff/fgu_eco1.toml with `--record`, then `make eco1-checks`, the own scripts on the ECO database and the patched RTL |
 | `make eco1-release` | the ECO configuration with the release bars |
+| `make eco1-rtl-probe` | the rtl check alone on a copy of the ECO database with the GM operand clones' loads moved to their originals |
 | `make excerpts RUN=NAME` | short report excerpts of the last sign-off run (worst setup and hold paths, layer usage, insertion delay, utilization) into runs/reports_NAME.txt |
 
 The project needs these tools: the sign-off command `signoff`, Yosys (with
