@@ -532,7 +532,8 @@ insertion delay of the output flops by a few picoseconds.
 For the core, the two new registers sit on a leaf of the ungated clock tree
 and in scan chain 5, which grows from 424 to 426 flops (626 shift cycles in
 the shift simulation). Sign-off of the ECO database gives setup of +21.1 ps
-at SS, hold of +9.7 ps at FF and clock skew of 78.4 ps (run eco1-main3), and
+at SS, hold of +9.7 ps at FF and clock skew of 78.4 ps (runs eco1-main3 and
+final-6, whose ECO databases are byte-identical), and
 the read-back of its models passes at SS and FF. The record of ECO 1 is
 runs/eco1.rst.
 

@@ -180,7 +180,9 @@ open.
 
 The views of release 1.1 are written by `make eco1` into
 build/fgu_eco1/views/, with the same files as release 1.0. The LEF and SDC
-are identical to release 1.0's.
+are identical to release 1.0's. runs/fgu_eco1_layout.png shows the ECO
+database with the 32 new cells marked in black, and runs/stage_table_eco1.tsv
+and runs/clone_list_eco1.tsv are its stage table and clone list.
 
 ## Targets and results
 
