@@ -80,6 +80,10 @@ final-6         ``make signoff`` from a clean clone of 1fa6442: release 1.0
                 that rule was mended (fabc5dd), ``make eco1-signoff`` in the
                 same tree gave the ECO databases of eco1-main3 byte for byte
                 and SIGNOFF OPEN on rtl alone, every own script passing.
+release-1.1     ``make eco1-release`` on the ECO database of final-6, with
+                the fgu-eco1 rows of runs/signoff.csv committed: 29 checks
+                passed, record among them, and rtl failed, since the release
+                bars allow nothing open (runs/release_1_1_eco1.txt).
 ==============  ===============================================================
 
 4. Results

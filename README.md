@@ -165,8 +165,9 @@ operand clones moved to their originals passes the same check with no
 difference (`make eco1-rtl-probe`), which points at the check's random start
 states of the clones. The item stands open in signoff/pending as a tool row,
 with `make check-gm-carry` and `make clone-list` in its place, so release
-1.1 is not signed off and its release run cannot pass while the row is
-open.
+1.1 is not signed off. Its release run (`make eco1-release`, the release
+bars, nothing open) on the ECO database of final-6 passed 29 checks, the
+record check among them, and failed on rtl alone (runs/release_1_1_eco1.txt).
 
 | figure | release 1.0 (final-4) | release 1.1 (final-6) |
 |---|---|---|
