@@ -80,6 +80,13 @@ final-6         ``make signoff`` from a clean clone of 1fa6442: release 1.0
                 that rule was mended (fabc5dd), ``make eco1-signoff`` in the
                 same tree gave the ECO databases of eco1-main3 byte for byte
                 and SIGNOFF OPEN on rtl alone, every own script passing.
+final-7         ``make signoff`` from a clean clone of fabc5dd with build/
+                empty, 83 minutes: release 1.0 SIGNOFF PASS and ECO 1 SIGNOFF
+                OPEN on rtl alone, every own script passing on both
+                databases, ``make signoff`` ending with status 0. The base's
+                final.odb, final.v and final.def are byte-identical to
+                final-4's, the ECO's to eco1-main3's, and the recorded
+                figures to final-6's.
 release-1.1     ``make eco1-release`` on the ECO database of final-6, with
                 the fgu-eco1 rows of runs/signoff.csv committed: 29 checks
                 passed, record among them, and rtl failed, since the release

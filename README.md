@@ -18,11 +18,12 @@ flow/layout_boxes.tcl and flow/layout_picture.py generate it in `make final`.
 
 ## Status
 
-Release 1.0 is **signed off**, and release 1.1 (ECO 1, which adds event codes
-13 and 14 to the counters) is built on its database and is **open on one tool
-item**: sign-off of the ECO database passes every check except rtl, whose
-random runs report registers of u_gmul that the same check proves equal
-(section Release 1.1). The rest of this section is about release 1.0.
+Release 1.0 is **signed off**, again in run final-7, and release 1.1 (ECO
+1, which adds event codes 13 and 14 to the counters) is built on its
+database and is **open on one tool item**: sign-off of the ECO database
+passes every check except rtl, whose random runs report registers of u_gmul
+that the same check proves equal (section Release 1.1). The rest of this
+section is about release 1.0.
 
 Release 1.0: `make signoff` was run from a clean clone of
 commit be5f5f8 with build/ empty (run final-4, 48 minutes). It built every
@@ -147,7 +148,12 @@ changed. The patched RTL, synthesized with the base's script, is the ECO
 configuration's netlist for `equiv`, and signoff/fgu_eco1.toml holds the
 frozen table with release 1.0's database as its start.
 
-Release 1.1 is built from commit fabc5dd. Run final-6 was `make signoff`
+Release 1.1 is built from commit fabc5dd. Run final-7 was `make signoff`
+from a clean clone of fabc5dd with build/ empty (83 minutes). It signed
+release 1.0 off again (SIGNOFF PASS) with final.odb, final.v and final.def
+byte-identical to final-4's, built ECO 1 on that database, and ended ECO 1's
+sign-off in **SIGNOFF OPEN** on the rtl item alone, with every own script
+passing on both databases. The runs before it are as follows. Run final-6 was `make signoff`
 from a clean clone of 1fa6442 with build/ empty: release 1.0 signed off
 again (SIGNOFF PASS, 28 checks, every own script passing), and its
 final.odb, final.v and final.def are byte-identical to those of run final-4.
@@ -169,7 +175,7 @@ with `make check-gm-carry` and `make clone-list` in its place, so release
 bars, nothing open) on the ECO database of final-6 passed 29 checks, the
 record check among them, and failed on rtl alone (runs/release_1_1_eco1.txt).
 
-| figure | release 1.0 (final-4) | release 1.1 (final-6) |
+| figure | release 1.0 (final-4) | release 1.1 (final-6 and final-7) |
 |---|---|---|
 | setup at SS | +21.2 ps | +21.1 ps |
 | hold at FF | +9.6 ps | +9.7 ps |
