@@ -520,22 +520,24 @@ File               Release 1.1 against release 1.0
 ``fgu_FF.lib``     the same pins and arcs; values move by at most 1.6 ps
                    (clock-to-output of ``lsu_ld_ready[0]``)
 ``fgu.v``          32 cells more and 2 tie cells fewer
-``fgu.spef``       the new nets and the nets that were routed again
+``fgu.spef``       the new and rerouted nets, and the coupling of their neighbours
 ``fgu.gds``        the new cells and wires
 =================  ==================================================================
 
-The timing values move because the wires of ECO 1 change the extracted
-capacitance of nets of the clock tree nearby, the root net ``clk`` among
-them (7.47 fF in release 1.0, 7.78 fF in release 1.1), which shifts the
-insertion delay of the output flops by a few picoseconds.
+The timing values move with the extraction. The wires of ECO 1 change the
+extracted capacitance of 246 of the 600 clock-tree nets through coupling,
+the root net ``clk`` among them (7.47 fF in release 1.0, 7.78 fF in release
+1.1), and the clock-to-output figures carry the clock's insertion delay.
 
 For the core, the two new registers sit on a leaf of the ungated clock tree
 and in scan chain 5, which grows from 424 to 426 flops (626 shift cycles in
 the shift simulation). Sign-off of the ECO database gives setup of +21.1 ps
 at SS, hold of +9.7 ps at FF and clock skew of 78.4 ps (runs eco1-main3 and
 final-6, whose ECO databases are byte-identical), and
-the read-back of its models passes at SS and FF. The record of ECO 1 is
-runs/eco1.rst.
+the read-back of its models passes at SS and FF. Release 1.1 is not signed
+off: its sign-off is open on the rtl check's random runs, whose differences
+the record of ECO 1 (runs/eco1.rst) puts down to the check's random start
+states of the register clones, with evidence but without proof.
 
 9. Estimates and Unchecked Items
 ================================
