@@ -86,7 +86,10 @@ final-7         ``make signoff`` from a clean clone of fabc5dd with build/
                 databases, ``make signoff`` ending with status 0. The base's
                 final.odb, final.v and final.def are byte-identical to
                 final-4's, the ECO's to eco1-main3's, and the recorded
-                figures to final-6's.
+                figures to final-6's. ``make -k checks-bad`` on its base
+                database then ended with status 0, the two new bad cases
+                (a clone loaded from another net, a valid flop loaded with X
+                in the netlist) among those caught.
 release-1.1     ``make eco1-release`` on the ECO database of final-6, with
                 the fgu-eco1 rows of runs/signoff.csv committed: 29 checks
                 passed, record among them, and rtl failed, since the release
