@@ -154,7 +154,9 @@ release 1.0 off again (SIGNOFF PASS) with final.odb, final.v and final.def
 byte-identical to final-4's, built ECO 1 on that database, and ended ECO 1's
 sign-off in **SIGNOFF OPEN** on the rtl item alone, with every own script
 passing on both databases. `make -k checks-bad` on its release 1.0 database
-then caught every bad input. The runs before it are as follows. Run final-6 was `make signoff`
+then caught every bad input. CI (.ci/run, with the ECO configuration's
+bench) passed on a clean clone of 71bf77a with an empty HOME in 10 minutes;
+the later commits change only documents and records. The runs before it are as follows. Run final-6 was `make signoff`
 from a clean clone of 1fa6442 with build/ empty: release 1.0 signed off
 again (SIGNOFF PASS, 28 checks, every own script passing), and its
 final.odb, final.v and final.def are byte-identical to those of run final-4.
