@@ -94,6 +94,13 @@ release-1.1     ``make eco1-release`` on the ECO database of final-6, with
                 the fgu-eco1 rows of runs/signoff.csv committed: 29 checks
                 passed, record among them, and rtl failed, since the release
                 bars allow nothing open (runs/release_1_1_eco1.txt).
+eco1-rtl-retry  ``signoff run signoff/fgu_eco1.toml --only rtl`` on the ECO
+                database of final-7, with the same signoff 1.6d, on
+                2026-12-21: the same 27 registers of ``u_gmul`` different in
+                cycle 166, and the same 4 points left to the random runs.
+clone-start-1   ``make check-clone-start check-clone-start-bad`` on the
+                final.v of final-7's release 1.0 and ECO databases, on
+                2026-12-21: the same result on both (section 4).
 ==============  ===============================================================
 
 4. Results
@@ -151,8 +158,31 @@ differences come through the clones' outputs, which fits random start states
 that differ between a clone and its original. The copy leaves 7 fewer
 registers to compare, so this supports the cause without proving it.
 
+A directed simulation of the netlist then tested the mechanism itself
+(run clone-start-1: ``make check-clone-start`` and its bad case,
+scripts/clone_start_probe_tb.v with the names from
+scripts/clone_start_targets.py). It loads the 209 registers behind the GM
+operand clock gate, the 11 clones among them, with one start state (a PDIST
+opcode and three operands), resets the core, writes CTRL = 0x10 over the
+ring and issues nothing. The override opens the GM x2 gate 10 cycles after
+the write begins, before any GM operation has loaded the operands, and the
+x2 registers capture the x1 logic of the start state. With every clone equal
+to its original, the x2 distance pair sums to 1015, the byte distance of the
+originals' values plus the accumulator bits, as the RTL's one register per
+bit gives. With the 11 clones inverted against their originals, it sums to
+981, and 23 x2 registers differ from the first run: ``gm_x2_dist_carry[6]``,
+``gm_x2_dist_sum[1]``, ``gm_x2_dist_sum[5]``, 19 bits of the product pair and
+``gm_x2_mul_cin[2]``. Two of them, ``gm_x2_dist_carry[6]`` and
+``gm_x2_dist_sum[5]``, are among the five that the rtl check names. The x2
+valid bit stays 0, so nothing reaches an output, as the check's proof of all
+124 outputs also shows. This shows that clones started apart from their
+originals give differences of this kind. Whether the check's random runs
+start them apart was not tested, since the check keeps no repeat command or
+trace of those runs.
+
 The own scripts (``make eco1-checks``) passed on the ECO database: clock
 report, stage table, clone list, scan shift through 8 chains (chain 5 now
 426 flops, the others 424 and 423, 626 shift cycles), four-state and
 white-box runs of the patched RTL, the GM carry proof and the read-back of
-the views at SS and FF.
+the views at SS and FF. The clone start-state simulation was added to the
+own scripts after final-7 and was run alone (run clone-start-1).

@@ -14,14 +14,14 @@ checks_env = CHECK_DB=$(1) CHECK_SYNTH=$(CHECKS_SYNTH) CHECK_OUT=$(CHECKS_OUT) $
 .PHONY: checks checks-bad check-clock check-clock-bad check-stages check-stages-bad clone-list clone-list-bad \
     check-four-state check-four-state-bad check-four-state-netlist check-four-state-netlist-bad check-views check-views-bad \
     check-whitebox check-whitebox-bad \
-    check-gm-carry check-gm-carry-bad
+    check-gm-carry check-gm-carry-bad check-clone-start check-clone-start-bad
 
 checks: check-clock check-stages clone-list check-scan check-four-state check-four-state-netlist check-whitebox check-gm-carry \
-    check-views
+    check-clone-start check-views
 
 # Every target here must fail on its bad case.
 checks-bad: check-clock-bad check-stages-bad clone-list-bad check-scan-bad check-four-state-bad check-four-state-netlist-bad \
-    check-whitebox-bad check-gm-carry-bad check-views-bad
+    check-whitebox-bad check-gm-carry-bad check-clone-start-bad check-views-bad
 
 include scripts/scan_shift.mk
 
@@ -192,6 +192,41 @@ check-whitebox-bad:
 	    grep -q 'FAIL whitebox' $(WHITEBOX_DIR)/$$name.log || { echo "$$name was not caught"; exit 1; }; \
 	    echo "$$name caught: $$(grep -m1 'FAIL whitebox' $(WHITEBOX_DIR)/$$name.log)"; \
 	done
+
+# ============================================================================
+# GM operand clones from a start state of their own
+# ============================================================================
+# The netlist's GM operand registers, clones included, are loaded with one
+# start state, and the clock-gate override then opens the GM x2 gate before
+# any GM operation. With every clone equal to its original, the x2 distance
+# pair must sum to what the originals' values give, as in the RTL. The bad
+# case starts each clone inverted against its original, and the same test
+# must then fail; its log lists the x2 registers that differ from the first
+# run.
+CLONE_START_DIR     := build/checks/clone_start
+CLONE_START_NETLIST ?= $(BUILD_DIR)/final.v
+
+clone_start_compile = python3 scripts/clone_start_targets.py $(CLONE_START_NETLIST) $(CLONE_START_DIR)/clone_start_targets.vh \
+    && iverilog -g2005 -I $(CLONE_START_DIR) -s clone_start_probe_tb -o $(CLONE_START_DIR)/probe.vvp \
+    scripts/clone_start_probe_tb.v $(CLONE_START_NETLIST) $(SCAN_DIR)/cells.v rtl/macros/fakeregfile_64x64.v 2>&1 \
+    | { grep -v -e 'sorry: ifnone' -e 'sorry: procedural continuous assignments' || true; }
+
+check-clone-start: $(CLONE_START_NETLIST) $(SCAN_DIR)/cells.v
+	@mkdir -p $(CLONE_START_DIR)
+	$(clone_start_compile)
+	vvp -n $(CLONE_START_DIR)/probe.vvp > $(CLONE_START_DIR)/equal.log 2>&1
+	grep -v '^x2 ' $(CLONE_START_DIR)/equal.log
+	grep -q '^RESULT consistent$$' $(CLONE_START_DIR)/equal.log
+
+check-clone-start-bad: check-clone-start
+	vvp -n $(CLONE_START_DIR)/probe.vvp +apart > $(CLONE_START_DIR)/apart.log 2>&1
+	grep -v '^x2 ' $(CLONE_START_DIR)/apart.log
+	grep -q '^RESULT inconsistent$$' $(CLONE_START_DIR)/apart.log
+	diff <(grep '^x2 ' $(CLONE_START_DIR)/equal.log) <(grep '^x2 ' $(CLONE_START_DIR)/apart.log) \
+	    | awk '/^> / {print $$3}' > $(CLONE_START_DIR)/apart_differs.txt; \
+	test -s $(CLONE_START_DIR)/apart_differs.txt
+	echo "x2 registers that differ with the clones apart: $$(wc -l < $(CLONE_START_DIR)/apart_differs.txt)"; \
+	tr '\n' ' ' < $(CLONE_START_DIR)/apart_differs.txt; echo
 
 # ============================================================================
 # GM lane carries tied low by synthesis

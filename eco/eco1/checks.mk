@@ -13,6 +13,7 @@ override SCAN_DIR       := build/checks-eco1/scan
 override FOUR_STATE_DIR := build/checks-eco1/four_state
 override WHITEBOX_DIR   := build/checks-eco1/whitebox
 override GM_CARRY_DIR   := build/checks-eco1/gm_carry
+override CLONE_START_DIR := build/checks-eco1/clone_start
 override FOUR_STATE_RTL := $(sort $(wildcard $(BUILD_DIR)/src/rtl/*.v)) rtl/macros/fakeregfile_64x64.v
 
 include scripts/checks.mk

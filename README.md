@@ -172,9 +172,18 @@ cycle 166, every one of them a register whose next state the same check
 proves equal to the RTL. A copy of the database with the loads of the 11 GM
 operand clones moved to their originals passes the same check with no
 difference (`make eco1-rtl-probe`), which points at the check's random start
-states of the clones. The item stands open in signoff/pending as a tool row,
-with `make check-gm-carry` and `make clone-list` in its place, so release
-1.1 is not signed off. Its release run (`make eco1-release`, the release
+states of the clones. A directed simulation of the netlist
+(`make check-clone-start`, run clone-start-1) shows the mechanism: the GM
+operand registers have no reset, the clock-gate override opens the GM x2
+gate before any GM operation loads them, and with the 11 clones started
+apart from their originals the x2 distance pair no longer sums as in the
+RTL and 23 x2 registers change, two of them among those that the check
+names; started equal, the pair sums as in the RTL. Whether the check's random runs start the clones apart was not
+tested, since the check keeps no repeat command. Run again with the same
+signoff 1.6d on 2026-12-21 (run eco1-rtl-retry), the check reported the
+same 27 registers in cycle 166. The item stands open in signoff/pending as a
+tool row, with `make check-gm-carry`, `make clone-list` and
+`make check-clone-start` in its place, so release 1.1 is not signed off. Its release run (`make eco1-release`, the release
 bars, nothing open) on the ECO database of final-6 passed 29 checks, the
 record check among them, and failed on rtl alone (runs/release_1_1_eco1.txt).
 
@@ -240,7 +249,7 @@ patches and runs the ECO configuration's lock, design and bench.
 | `make place` | synthesis, floorplan, power grid and placement into build/fgu/ |
 | `make final` | clock tree, global and detailed routing, ECO and its threshold swaps, fill, GDS and the layout picture |
 | `make views` | GDS, LEF, Liberty at SS and at FF (one corner a session, no driving cell on the clocks), netlist, SPEF and SDC in build/fgu/views/ |
-| `make checks` | the project's own scripts: clock report with the SE slew, stage table, clone list, scan shift, four-state simulation of the RTL and of the final netlist, white-box runs, GM carry proof and the read-back of the views; `make checks-bad` runs each on its bad input |
+| `make checks` | the project's own scripts: clock report with the SE slew, stage table, clone list, scan shift, four-state simulation of the RTL and of the final netlist, white-box runs, GM carry proof, the GM clone start-state simulation of the final netlist and the read-back of the views; `make checks-bad` runs each on its bad input |
 | `make signoff` | everything above from a clean checkout, then the whole sign-off run with `--record` and every own script, then the same for ECO 1 |
 | `make release` | the whole sign-off run with the release bars, on the built database |
 | `make eco1-src` | the release 1.1 patches applied to copies of rtl/, tb/ and model/ in build/fgu_eco1/src/, and the patched vectors |
