@@ -101,6 +101,26 @@ eco1-rtl-retry  ``signoff run signoff/fgu_eco1.toml --only rtl`` on the ECO
 clone-start-1   ``make check-clone-start check-clone-start-bad`` on the
                 final.v of final-7's release 1.0 and ECO databases, on
                 2026-12-21: the same result on both (section 4).
+final-8         ``make signoff`` from a clean clone of eff3911, which adds the
+                clone start-state simulation to the own scripts, with build/
+                empty, 77 minutes: release 1.0 SIGNOFF PASS (28 checks) and
+                ECO 1 SIGNOFF OPEN on rtl alone (the same 27 registers in
+                cycle 166), every own script passing on both databases, the
+                new one included, and ``make signoff`` ending with status 0.
+                final.odb, final.v and final.def are byte-identical to
+                final-7's on both databases, and runs/signoff.csv was
+                rewritten unchanged.
+bad-8           ``make -k checks-bad`` in final-8's tree: status 0, every bad
+                input caught, the clone start-state case among them. The same
+                target through the ECO's wrapper
+                (``make -k -f eco/eco1/checks.mk checks-bad``), run there for
+                the first time, missed three cases that the wrapper could not
+                serve: the bad RTL copies were made from rtl/ and not from the
+                patched sources, and the ECO has no placed database for the
+                clock report's case without a tree. With ``CHECKS_RTL`` set to
+                the patched sources and the release 1.0 placed database named
+                for that case, both targets ended with status 0, every bad
+                input caught, on databases byte-identical to final-8's.
 ==============  ===============================================================
 
 4. Results
@@ -185,4 +205,5 @@ report, stage table, clone list, scan shift through 8 chains (chain 5 now
 426 flops, the others 424 and 423, 626 shift cycles), four-state and
 white-box runs of the patched RTL, the GM carry proof and the read-back of
 the views at SS and FF. The clone start-state simulation was added to the
-own scripts after final-7 and was run alone (run clone-start-1).
+own scripts after final-7 and was first run alone (run clone-start-1); run
+final-8 ran it within ``make signoff`` on both databases, where it passed.

@@ -6,6 +6,7 @@ CHECKS_DB    ?= $(BUILD_DIR)/final.odb
 CHECKS_PLACE ?= $(BUILD_DIR)/4_place.odb
 CHECKS_SYNTH ?= $(BUILD_DIR)/1_synth.v
 CHECKS_SPEF  ?=
+CHECKS_RTL   ?= rtl
 CHECKS_OUT   ?= $(BUILD_DIR)/checks
 CHECKS_LOGS  := build/checks/logs
 
@@ -79,7 +80,7 @@ clone-list-bad: $(CHECKS_DB) $(CHECKS_SYNTH)
 # ============================================================================
 # The kit's own ICGx1_ASAP7_75t_R model serves in Icarus.
 FOUR_STATE_DIR := build/checks/four_state
-FOUR_STATE_RTL := $(sort $(wildcard rtl/*.v)) rtl/macros/fakeregfile_64x64.v
+FOUR_STATE_RTL := $(sort $(wildcard $(CHECKS_RTL)/*.v)) rtl/macros/fakeregfile_64x64.v
 FOUR_STATE_ICG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 four_state_compile = iverilog -g2005 -s four_state_tb -o $(FOUR_STATE_DIR)/$(2).vvp scripts/four_state_tb.v $(1) \
@@ -94,9 +95,9 @@ check-four-state:
 # The ring control register loses its reset in the bad case.
 check-four-state-bad:
 	@mkdir -p $(FOUR_STATE_DIR)
-	sed -f tests/cases/four_state_lost_reset.sed rtl/fgu_ring.v > $(FOUR_STATE_DIR)/fgu_ring.v
-	! cmp -s rtl/fgu_ring.v $(FOUR_STATE_DIR)/fgu_ring.v
-	$(call four_state_compile,$(filter-out rtl/fgu_ring.v,$(FOUR_STATE_RTL)) $(FOUR_STATE_DIR)/fgu_ring.v,lost_reset)
+	sed -f tests/cases/four_state_lost_reset.sed $(CHECKS_RTL)/fgu_ring.v > $(FOUR_STATE_DIR)/fgu_ring.v
+	! cmp -s $(CHECKS_RTL)/fgu_ring.v $(FOUR_STATE_DIR)/fgu_ring.v
+	$(call four_state_compile,$(filter-out $(CHECKS_RTL)/fgu_ring.v,$(FOUR_STATE_RTL)) $(FOUR_STATE_DIR)/fgu_ring.v,lost_reset)
 	! $(call four_state_run,lost_reset)
 	grep -q 'FAIL four_state' $(FOUR_STATE_DIR)/lost_reset.log
 
@@ -183,10 +184,10 @@ check-whitebox-bad:
 	for bad in $(WHITEBOX_BAD); do \
 	    IFS=: read name module test <<< "$$bad"; \
 	    mkdir -p $(WHITEBOX_DIR)/$$name; \
-	    sed -f tests/cases/whitebox_$$name.sed rtl/$$module.v > $(WHITEBOX_DIR)/$$name/$$module.v; \
-	    if cmp -s rtl/$$module.v $(WHITEBOX_DIR)/$$name/$$module.v; then echo "$$name changes nothing"; exit 1; fi; \
+	    sed -f tests/cases/whitebox_$$name.sed $(CHECKS_RTL)/$$module.v > $(WHITEBOX_DIR)/$$name/$$module.v; \
+	    if cmp -s $(CHECKS_RTL)/$$module.v $(WHITEBOX_DIR)/$$name/$$module.v; then echo "$$name changes nothing"; exit 1; fi; \
 	    iverilog -g2012 -s fgu_whitebox_tb -o $(WHITEBOX_DIR)/$$name.vvp tb/fgu_whitebox_tb.sv \
-	        $$(echo $(FOUR_STATE_RTL) | tr ' ' '\n' | grep -v "^rtl/$$module.v$$") $(WHITEBOX_DIR)/$$name/$$module.v \
+	        $$(echo $(FOUR_STATE_RTL) | tr ' ' '\n' | grep -v "^$(CHECKS_RTL)/$$module.v$$") $(WHITEBOX_DIR)/$$name/$$module.v \
 	        $(FOUR_STATE_ICG) 2>&1 | { grep -v 'sorry: ifnone' || true; }; \
 	    vvp -n $(WHITEBOX_DIR)/$$name.vvp +test=$$test > $(WHITEBOX_DIR)/$$name.log 2>&1; \
 	    grep -q 'FAIL whitebox' $(WHITEBOX_DIR)/$$name.log || { echo "$$name was not caught"; exit 1; }; \
@@ -235,12 +236,12 @@ GM_CARRY_DIR := build/checks/gm_carry
 
 check-gm-carry: $(CHECKS_SYNTH)
 	@mkdir -p $(CHECKS_LOGS)
-	python3 scripts/check_gm_carry.py --netlist $(CHECKS_SYNTH) --work $(GM_CARRY_DIR) 2>&1 | tee $(CHECKS_LOGS)/gm_carry.log
+	python3 scripts/check_gm_carry.py --rtl $(CHECKS_RTL) --netlist $(CHECKS_SYNTH) --work $(GM_CARRY_DIR) 2>&1 | tee $(CHECKS_LOGS)/gm_carry.log
 
 check-gm-carry-bad: $(CHECKS_SYNTH)
 	@mkdir -p $(CHECKS_LOGS) $(GM_CARRY_DIR)/bad
-	sed -f tests/cases/gm_carry_constant.sed rtl/fgu_gmul.v > $(GM_CARRY_DIR)/bad/fgu_gmul.v
-	! cmp -s rtl/fgu_gmul.v $(GM_CARRY_DIR)/bad/fgu_gmul.v
-	! python3 scripts/check_gm_carry.py --netlist $(CHECKS_SYNTH) --work $(GM_CARRY_DIR)/bad \
+	sed -f tests/cases/gm_carry_constant.sed $(CHECKS_RTL)/fgu_gmul.v > $(GM_CARRY_DIR)/bad/fgu_gmul.v
+	! cmp -s $(CHECKS_RTL)/fgu_gmul.v $(GM_CARRY_DIR)/bad/fgu_gmul.v
+	! python3 scripts/check_gm_carry.py --rtl $(CHECKS_RTL) --netlist $(CHECKS_SYNTH) --work $(GM_CARRY_DIR)/bad \
 	    --gmul $(GM_CARRY_DIR)/bad/fgu_gmul.v > $(CHECKS_LOGS)/gm_carry_constant.log 2>&1
 	grep -q 'fail  RTL: a model sets' $(CHECKS_LOGS)/gm_carry_constant.log

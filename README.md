@@ -18,7 +18,7 @@ flow/layout_boxes.tcl and flow/layout_picture.py generate it in `make final`.
 
 ## Status
 
-Release 1.0 is **signed off**, again in run final-7, and release 1.1 (ECO
+Release 1.0 is **signed off**, again in run final-8, and release 1.1 (ECO
 1, which adds event codes 13 and 14 to the counters) is built on its
 database and is **open on one tool item**: sign-off of the ECO database
 passes every check except rtl, whose random runs report registers of u_gmul
@@ -148,15 +148,22 @@ changed. The patched RTL, synthesized with the base's script, is the ECO
 configuration's netlist for `equiv`, and signoff/fgu_eco1.toml holds the
 frozen table with release 1.0's database as its start.
 
-Release 1.1 is built from commit fabc5dd. Run final-7 was `make signoff`
+Release 1.1 is built from commit fabc5dd, and commit eff3911 builds the
+same databases byte for byte. Run final-8 was `make signoff` from a clean
+clone of eff3911 with build/ empty (77 minutes), with the clone start-state
+simulation among the own scripts: release 1.0 SIGNOFF PASS, ECO 1 SIGNOFF
+OPEN on rtl alone, every own script passing on both databases, and
+final.odb, final.v and final.def byte-identical to final-7's on both. CI
+passed on a clean clone of eff3911 with an empty HOME in 9 minutes. Run
+final-7 was `make signoff`
 from a clean clone of fabc5dd with build/ empty (83 minutes). It signed
 release 1.0 off again (SIGNOFF PASS) with final.odb, final.v and final.def
 byte-identical to final-4's, built ECO 1 on that database, and ended ECO 1's
 sign-off in **SIGNOFF OPEN** on the rtl item alone, with every own script
 passing on both databases. `make -k checks-bad` on its release 1.0 database
 then caught every bad input. CI (.ci/run, with the ECO configuration's
-bench) passed on a clean clone of 71bf77a with an empty HOME in 10 minutes;
-the later commits change only documents and records. The runs before it are as follows. Run final-6 was `make signoff`
+bench) passed on a clean clone of 71bf77a with an empty HOME in 10 minutes.
+The runs before it are as follows. Run final-6 was `make signoff`
 from a clean clone of 1fa6442 with build/ empty: release 1.0 signed off
 again (SIGNOFF PASS, 28 checks, every own script passing), and its
 final.odb, final.v and final.def are byte-identical to those of run final-4.
@@ -187,7 +194,7 @@ tool row, with `make check-gm-carry`, `make clone-list` and
 bars, nothing open) on the ECO database of final-6 passed 29 checks, the
 record check among them, and failed on rtl alone (runs/release_1_1_eco1.txt).
 
-| figure | release 1.0 (final-4) | release 1.1 (final-6 and final-7) |
+| figure | release 1.0 (final-4) | release 1.1 (final-6 to final-8) |
 |---|---|---|
 | setup at SS | +21.2 ps | +21.1 ps |
 | hold at FF | +9.6 ps | +9.7 ps |
