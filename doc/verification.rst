@@ -614,7 +614,11 @@ the ECO database, each from three random starts and from all ones, and all
 equal to the patched netlist. Its ``rtl`` check is open on its random runs
 (section 4.3). ``make eco1-checks`` ran the scan shift through all eight
 chains of the ECO netlist (chain 5 now 426 flops, 626 shift cycles), and
-the four-state and white-box runs of the patched RTL, and all passed.
+the four-state and white-box runs of the patched RTL, and all passed. Run
+final-8 also ran the GM clone start-state simulation (section 4.3) on the
+ECO netlist, where it passed, and ``make -k -f eco/eco1/checks.mk
+checks-bad`` then caught every bad input on the ECO database and the
+patched RTL (run bad-8, runs/eco1.rst).
 
 6.4 Open points
 ---------------
