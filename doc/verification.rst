@@ -467,9 +467,10 @@ RTL gives; the target requires this. The bad case
 then sums to 981, the target's test fails as it must, and 23 x2 registers
 differ from the first run, ``gm_x2_dist_carry[6]`` and
 ``gm_x2_dist_sum[5]`` among them, two of the five registers that the rtl
-check names on the ECO netlist. The x2 valid bit stays 0, so no output
-changes. Both netlists, release 1.0's and ECO 1's, give the same result
-(run clone-start-1, runs/eco1.rst). The simulation shows that clones that
+check names on the ECO netlist. The x2 valid bit stays 0, and the outputs of the
+100 cycles after the capture (each field while its valid is high) are the
+same in both runs; the target compares them. Both netlists, release 1.0's and ECO 1's, give the same result
+(runs clone-start-1 and clone-start-2, runs/eco1.rst). The simulation shows that clones that
 start apart from their originals give differences of the kind reported; it
 does not show that the check's random runs start them apart, which was not
 tested.

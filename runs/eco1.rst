@@ -101,6 +101,12 @@ eco1-rtl-retry  ``signoff run signoff/fgu_eco1.toml --only rtl`` on the ECO
 clone-start-1   ``make check-clone-start check-clone-start-bad`` on the
                 final.v of final-7's release 1.0 and ECO databases, on
                 2026-12-21: the same result on both (section 4).
+clone-start-2   the same after the bench learned to print the outputs for
+                100 cycles after the capture and the bad case to compare them
+                (after final-8): the same result on both netlists, and 124
+                output samples equal between the equal and apart runs. A copy
+                of the apart log with one ring response changed made that
+                comparison fail.
 final-8         ``make signoff`` from a clean clone of eff3911, which adds the
                 clone start-state simulation to the own scripts, with build/
                 empty, 77 minutes: release 1.0 SIGNOFF PASS (28 checks) and
@@ -179,7 +185,7 @@ that differ between a clone and its original. The copy leaves 7 fewer
 registers to compare, so this supports the cause without proving it.
 
 A directed simulation of the netlist then tested the mechanism itself
-(run clone-start-1: ``make check-clone-start`` and its bad case,
+(runs clone-start-1 and clone-start-2: ``make check-clone-start`` and its bad case,
 scripts/clone_start_probe_tb.v with the names from
 scripts/clone_start_targets.py). It loads the 209 registers behind the GM
 operand clock gate, the 11 clones among them, with one start state (a PDIST
@@ -194,8 +200,10 @@ bit gives. With the 11 clones inverted against their originals, it sums to
 ``gm_x2_dist_sum[1]``, ``gm_x2_dist_sum[5]``, 19 bits of the product pair and
 ``gm_x2_mul_cin[2]``. Two of them, ``gm_x2_dist_carry[6]`` and
 ``gm_x2_dist_sum[5]``, are among the five that the rtl check names. The x2
-valid bit stays 0, so nothing reaches an output, as the check's proof of all
-124 outputs also shows. This shows that clones started apart from their
+valid bit stays 0, and the block's outputs (completion, load ready, store
+and ring, each field while its valid is high) are the same in both runs for
+the 100 cycles after the capture, as the check's proof of all 124 outputs
+also leads one to expect. This shows that clones started apart from their
 originals give differences of this kind. Whether the check's random runs
 start them apart was not tested, since the check keeps no repeat command or
 trace of those runs.

@@ -203,7 +203,8 @@ check-whitebox-bad:
 # pair must sum to what the originals' values give, as in the RTL. The bad
 # case starts each clone inverted against its original, and the same test
 # must then fail; its log lists the x2 registers that differ from the first
-# run.
+# run, and the outputs of the 100 cycles that follow must equal the first
+# run's.
 CLONE_START_DIR     := build/checks/clone_start
 CLONE_START_NETLIST ?= $(BUILD_DIR)/final.v
 
@@ -216,18 +217,21 @@ check-clone-start: $(CLONE_START_NETLIST) $(SCAN_DIR)/cells.v
 	@mkdir -p $(CLONE_START_DIR)
 	$(clone_start_compile)
 	vvp -n $(CLONE_START_DIR)/probe.vvp > $(CLONE_START_DIR)/equal.log 2>&1
-	grep -v '^x2 ' $(CLONE_START_DIR)/equal.log
+	grep -v -e '^x2 ' -e '^out ' $(CLONE_START_DIR)/equal.log
 	grep -q '^RESULT consistent$$' $(CLONE_START_DIR)/equal.log
 
 check-clone-start-bad: check-clone-start
 	vvp -n $(CLONE_START_DIR)/probe.vvp +apart > $(CLONE_START_DIR)/apart.log 2>&1
-	grep -v '^x2 ' $(CLONE_START_DIR)/apart.log
+	grep -v -e '^x2 ' -e '^out ' $(CLONE_START_DIR)/apart.log
 	grep -q '^RESULT inconsistent$$' $(CLONE_START_DIR)/apart.log
 	diff <(grep '^x2 ' $(CLONE_START_DIR)/equal.log) <(grep '^x2 ' $(CLONE_START_DIR)/apart.log) \
 	    | awk '/^> / {print $$3}' > $(CLONE_START_DIR)/apart_differs.txt; \
 	test -s $(CLONE_START_DIR)/apart_differs.txt
 	echo "x2 registers that differ with the clones apart: $$(wc -l < $(CLONE_START_DIR)/apart_differs.txt)"; \
 	tr '\n' ' ' < $(CLONE_START_DIR)/apart_differs.txt; echo
+	test $$(grep -c '^out ' $(CLONE_START_DIR)/apart.log) -ge 100
+	diff <(grep '^out ' $(CLONE_START_DIR)/equal.log) <(grep '^out ' $(CLONE_START_DIR)/apart.log)
+	echo "outputs equal in both runs: $$(grep -c '^out ' $(CLONE_START_DIR)/apart.log) samples"
 
 # ============================================================================
 # GM lane carries tied low by synthesis

@@ -17,7 +17,8 @@
 // Their carry-save pair must then sum to the byte distance of the originals'
 // values plus the accumulator's low bits, as one register of each bit in the
 // RTL gives. The bench prints "consistent" or "inconsistent" and every x2
-// register; the make target judges both runs.
+// register, and then the outputs for 100 cycles, each field only while its
+// valid is high; the make target judges both runs and compares the outputs.
 //
 // The include file comes from scripts/clone_start_targets.py.
 
@@ -32,6 +33,8 @@ module clone_start_probe_tb;
     localparam [63:0] START_B = 64'h3377_BBFF_0044_88CC;
     localparam [63:0] START_C = 64'h0000_0000_0000_0155;
     localparam [5:0]  PDIST   = 6'h21;
+
+    localparam integer OUTPUT_CYCLES = 100;
 
     reg clk        = 1'b0;
     reg ring_clk   = 1'b0;
@@ -153,7 +156,26 @@ module clone_start_probe_tb;
         watching = 1'b1;
         ring_packet(1'b1, 4'd2, 4'd0, 32'h0000_0010, 1'b0);
         wait (captured_done);
+        repeat (OUTPUT_CYCLES)
+            @(negedge clk);
         $finish;
+    end
+
+    // Outputs from the override write on, each field only while its valid
+    // is high, so that the make target can compare the two runs
+    always @(negedge clk) begin
+        if (watching)
+            $display("out %0t cmpl %b %b ready %b store %b %h", $time,
+                     cmpl_valid,
+                     cmpl_valid === 1'b1 ? {cmpl_tid, cmpl_flags, cmpl_fcc, cmpl_unfinished, cmpl_killed} : 11'd0,
+                     lsu_ld_ready, lsu_st_valid,
+                     lsu_st_valid === 1'b1 ? {lsu_st_tid, lsu_st_data} : 66'd0);
+    end
+
+    always @(negedge ring_clk) begin
+        if (watching)
+            $display("out %0t ring %b %h", $time, ring_out_valid,
+                     ring_out_valid === 1'b1 ? ring_out_data : 42'd0);
     end
 
     // The first edge at which the distance registers capture known values

@@ -181,7 +181,7 @@ proves equal to the RTL. A copy of the database with the loads of the 11 GM
 operand clones moved to their originals passes the same check with no
 difference (`make eco1-rtl-probe`), which points at the check's random start
 states of the clones. A directed simulation of the netlist
-(`make check-clone-start`, run clone-start-1) shows the mechanism: the GM
+(`make check-clone-start`, runs clone-start-1 and -2) shows the mechanism: the GM
 operand registers have no reset, the clock-gate override opens the GM x2
 gate before any GM operation loads them, and with the 11 clones started
 apart from their originals the x2 distance pair no longer sums as in the
