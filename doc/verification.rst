@@ -457,23 +457,23 @@ scripts/clone_start_probe_tb.v, with the register names written by
 scripts/clone_start_targets.py). The bench loads the 209 registers behind
 ``u_bypass.u_gate_gm``, the 11 clones among them, with one start state (a
 PDIST opcode and three operands), resets the core, writes CTRL = 0x10 over
-the ring and issues nothing. The override opens the x2 gate of ``u_gmul``
-10 cycles after the write begins, before any GM operation loads the
-operands, so the x2 registers capture the x1 logic of the start state. With
-every clone equal to its original, the distance pair sums to the byte
-distance of the originals' values plus the accumulator bits (1015), as the
-RTL gives; the target requires this. The bad case
-(``make check-clone-start-bad``) starts the 11 clones inverted: the pair
-then sums to 981, the target's test fails as it must, and 23 x2 registers
-differ from the first run, ``gm_x2_dist_carry[6]`` and
-``gm_x2_dist_sum[5]`` among them, two of the five registers that the rtl
-check names on the ECO netlist. The x2 valid bit stays 0, and the outputs of the
-100 cycles after the capture (each field while its valid is high) are the
-same in both runs; the target compares them. Both netlists, release 1.0's and ECO 1's, give the same result
-(runs clone-start-1 and clone-start-2, runs/eco1.rst). The simulation shows that clones that
-start apart from their originals give differences of the kind reported; it
-does not show that the check's random runs start them apart, which was not
-tested.
+the ring and issues nothing. The override opens the x2 gate of ``u_gmul`` 10
+cycles after the write begins, before any GM operation loads the operands,
+so the x2 registers capture the x1 logic of the start state. With every
+clone equal to its original, the distance pair sums to the byte distance of
+the originals' values plus the accumulator bits (1015), as the RTL gives;
+the target requires this. The bad case (``make check-clone-start-bad``)
+starts the 11 clones inverted: the pair then sums to 981, the target's test
+fails as it must, and 23 x2 registers differ from the first run,
+``gm_x2_dist_carry[6]`` and ``gm_x2_dist_sum[5]`` among them, two of the
+five registers that the rtl check names on the ECO netlist. The x2 valid bit
+stays 0, and the outputs of the 100 cycles after the capture (each field
+while its valid is high) are the same in both runs; the target compares
+them. Both netlists, release 1.0's and ECO 1's, give the same result (runs
+clone-start-1 and clone-start-2, runs/eco1.rst). The simulation shows that
+clones that start apart from their originals give differences of the kind
+reported; it does not show that the check's random runs start them apart,
+which was not tested.
 
 ``scripts/check_gm_carry.py`` (``make check-gm-carry``) proves those four
 points, and stood in for the item while it was open. It

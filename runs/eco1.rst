@@ -184,9 +184,9 @@ differences come through the clones' outputs, which fits random start states
 that differ between a clone and its original. The copy leaves 7 fewer
 registers to compare, so this supports the cause without proving it.
 
-A directed simulation of the netlist then tested the mechanism itself
-(runs clone-start-1 and clone-start-2: ``make check-clone-start`` and its bad case,
-scripts/clone_start_probe_tb.v with the names from
+A directed simulation of the netlist then tested the mechanism itself (runs
+clone-start-1 and clone-start-2: ``make check-clone-start`` and its bad
+case, scripts/clone_start_probe_tb.v with the names from
 scripts/clone_start_targets.py). It loads the 209 registers behind the GM
 operand clock gate, the 11 clones among them, with one start state (a PDIST
 opcode and three operands), resets the core, writes CTRL = 0x10 over the
@@ -197,8 +197,8 @@ to its original, the x2 distance pair sums to 1015, the byte distance of the
 originals' values plus the accumulator bits, as the RTL's one register per
 bit gives. With the 11 clones inverted against their originals, it sums to
 981, and 23 x2 registers differ from the first run: ``gm_x2_dist_carry[6]``,
-``gm_x2_dist_sum[1]``, ``gm_x2_dist_sum[5]``, 19 bits of the product pair and
-``gm_x2_mul_cin[2]``. Two of them, ``gm_x2_dist_carry[6]`` and
+``gm_x2_dist_sum[1]``, ``gm_x2_dist_sum[5]``, 19 bits of the product pair
+and ``gm_x2_mul_cin[2]``. Two of them, ``gm_x2_dist_carry[6]`` and
 ``gm_x2_dist_sum[5]``, are among the five that the rtl check names. The x2
 valid bit stays 0, and the block's outputs (completion, load ready, store
 and ring, each field while its valid is high) are the same in both runs for
