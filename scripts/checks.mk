@@ -83,7 +83,7 @@ FOUR_STATE_DIR := build/checks/four_state
 FOUR_STATE_RTL := $(sort $(wildcard $(CHECKS_RTL)/*.v)) rtl/macros/fakeregfile_64x64.v
 FOUR_STATE_ICG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-four_state_compile = iverilog -g2005 -s four_state_tb -o $(FOUR_STATE_DIR)/$(2).vvp scripts/four_state_tb.v $(1) \
+four_state_compile = iverilog -g2005 -I scripts -s four_state_tb -o $(FOUR_STATE_DIR)/$(2).vvp scripts/four_state_tb.v $(1) \
     $(FOUR_STATE_ICG) 2>&1 | { grep -v 'sorry: ifnone' || true; }
 four_state_run     = vvp -n $(FOUR_STATE_DIR)/$(1).vvp 2>&1 | tee $(FOUR_STATE_DIR)/$(1).log
 
@@ -105,7 +105,7 @@ check-four-state-bad:
 # that the reset of every valid flop is judged in the layout as well.
 FOUR_STATE_NETLIST ?= $(BUILD_DIR)/final.v
 
-four_state_netlist_compile = iverilog -g2005 -s four_state_tb -o $(FOUR_STATE_DIR)/$(2).vvp scripts/four_state_tb.v $(1) \
+four_state_netlist_compile = iverilog -g2005 -I scripts -s four_state_tb -o $(FOUR_STATE_DIR)/$(2).vvp scripts/four_state_tb.v $(1) \
     $(SCAN_DIR)/cells.v rtl/macros/fakeregfile_64x64.v 2>&1 | { grep -v 'sorry: ifnone' || true; }
 
 check-four-state-netlist: $(FOUR_STATE_NETLIST) $(SCAN_DIR)/cells.v
@@ -209,7 +209,7 @@ CLONE_START_DIR     := build/checks/clone_start
 CLONE_START_NETLIST ?= $(BUILD_DIR)/final.v
 
 clone_start_compile = python3 scripts/clone_start_targets.py $(CLONE_START_NETLIST) $(CLONE_START_DIR)/clone_start_targets.vh \
-    && iverilog -g2005 -I $(CLONE_START_DIR) -s clone_start_probe_tb -o $(CLONE_START_DIR)/probe.vvp \
+    && iverilog -g2005 -I $(CLONE_START_DIR) -I scripts -s clone_start_probe_tb -o $(CLONE_START_DIR)/probe.vvp \
     scripts/clone_start_probe_tb.v $(CLONE_START_NETLIST) $(SCAN_DIR)/cells.v rtl/macros/fakeregfile_64x64.v 2>&1 \
     | { grep -v -e 'sorry: ifnone' -e 'sorry: procedural continuous assignments' || true; }
 
