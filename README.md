@@ -155,8 +155,8 @@ simulation among the own scripts: release 1.0 SIGNOFF PASS, ECO 1 SIGNOFF
 OPEN on rtl alone, every own script passing on both databases, and
 final.odb, final.v and final.def byte-identical to final-7's on both. CI
 passed with an empty HOME on clean clones of eff3911 (9 minutes), 772baa5
-(10 minutes) and 546d7cc (10 minutes); the commits after 546d7cc change
-only documents. Run
+(10 minutes), 546d7cc (10 minutes) and e1d8268 (10 minutes); the commits
+after e1d8268 change only documents. Run
 final-7 was `make signoff`
 from a clean clone of fabc5dd with build/ empty (83 minutes). It signed
 release 1.0 off again (SIGNOFF PASS) with final.odb, final.v and final.def
