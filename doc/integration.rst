@@ -444,21 +444,21 @@ stage of a synchronizer.
 
 The scan figures of run final-4 are as follows.
 
-===================================  ====================================  =======
-Figure                               Value                                 Run
-===================================  ====================================  =======
-Chains                               8, of 424 flops (chains 0 to 6) and   final-4
+===================================  ======================================  =======
+Figure                               Value                                   Run
+===================================  ======================================  =======
+Chains                               8, of 424 flops (chains 0 to 6) and     final-4
                                      423 flops (chain 7)
-Ring-domain flops at the end of      328, behind one lockup latch          final-4
+Ring-domain flops at the end of      328, behind one lockup latch            final-4
 chain 7
-Shift cycles to pass all chains      624 in the shift simulation           final-4
-Shift setup slack at SS              +903.3 ps (10 ns period)              final-4
-Worst hold slack at FF               +9.6 ps, at the SI pin of             final-4
+Shift cycles to pass all chains      624 in the shift simulation             final-4
+Shift setup slack at SS              +903.3 ps (10 ns period)                final-4
+Worst hold slack at FF               +9.6 ps, at the SI pin of               final-4
                                      ``u_bypass.opa_r_gm[11]_reg_clone1``,
                                      from the ``scan_in[5]`` pin
-Worst slew at an SE pin, SS          219.8 ps, against the flow's own      final-4
+Worst slew at an SE pin, SS          219.8 ps, against the flow's own        final-4
                                      288 ps (90% of the kit's 320 ps)
-===================================  ====================================  =======
+===================================  ======================================  =======
 
 ``scan_en`` reaches 3,423 SE pins (every scan flop and clock gate) through a
 buffer tree that is repaired at global routing, with its wires cut at 30 um

@@ -536,18 +536,24 @@ The patched model gives every operand that an opcode reads its source in the
 operation's D stage, from the write valids that the producers of ages 2 to 7
 hold in that cycle, as section 4.2 of the specification states. A load
 accepted in the operation's own cycle to the same thread and register gives
-LW2. Codes 2 and 4 to 8 are counted three rows after acceptance and codes 13
-and 14 four rows after it, and a core reset drops the events in flight. An
-event that the specification leaves open counts as 0 or 1 and widens the
-expected range of the read. A counter read's ring row also names its
-counter, a related counter and an exact difference, and the patched
+LW2. A producer that matches inside its own use latency gives the operand no
+source. A killed FA or FM producer still clears its write valid at its trap
+age if it would trap, and the model decides that from the values it reads,
+which are its own where each read operand comes from a live result past its
+use latency, the SRAM or LW2. Codes 2 and 4 to 8 are counted three rows
+after acceptance and codes 13 and 14 four rows after it, and a core reset
+drops the events in flight. An event that the model cannot decide (a killed
+producer whose operands it does not know, or a producer whose pipe's disable
+is changing) counts as 0 or 1 and widens the expected range of the read; in
+the nine runs no event is left open. A counter read's ring row also names
+its counter, a related counter and an exact difference, and the patched
 testbench fails when two counters read over the same events do not differ by
 exactly that amount.
 
 6.2 Run ``test=events``
 -----------------------
 
-The patched bench has a ninth run, ``test=events`` (5275 cycles). Each
+The patched bench has a ninth run, ``test=events`` (6440 cycles). Each
 directed case runs alone, and all four counters are read once its events
 have stopped. Counters 0 and 2 count one source code and counters 1 and 3 the
 other, swapped from case to case. The generator refuses a case whose model
@@ -572,6 +578,11 @@ take the GA result
 Killed producers and readers around the kill window                 4         0
 Trapping FA producer at distances 3 to 6                            2         0
 Trapping FM producer at distances 4 to 7                            2         0
+Trapping FA producer at distances 1 to 3 (no source at 1 and 2)     1         0
+Trapping FM producer at distances 1 to 4 (no source at 1 to 3)      1         0
+Killed FA producer that would trap, distances 3 to 5 (its trap      2         0
+clears it at age 6)
+The same producer without a trap (chosen up to the window's row)    3         0
 Disabled GM producer (never chosen) and disabled GM reader          1         0
 (counted)
 Core reset with source events in flight, first pick at E2 reading   1         1
@@ -590,13 +601,26 @@ the patched bench also reads codes 13 and 14 in its third counter phase.
 6.3 Results
 -----------
 
-The patched bench was run on the patched RTL with
+The patched bench was first run on the patched RTL with
 ``signoff run signoff/fgu_eco1.toml --only lock,design,bench,coverage,mutants``.
 All nine runs passed, in 0.42 s together. Lines were covered to 99.8% (555 of
 556) and branches to 99.7% (305 of 306), the one miss being the else arm of
 ``counters_for`` as in release 1.0. Mutants were caught 27 of 30 (one more
 proved equivalent) and 18 of 20 in control logic, with the same five
 survivors as the release 1.0 draw (section 4.1).
+
+The model then followed section 4.2 exactly (section 6.1), and
+``test=events`` gained the last four cases of section 6.2 (run
+events-exact-3, ``--only bench,coverage,mutants,gatesim``). The vectors of
+``test=ring`` changed in two counter reads, whose ranges of 3 became exact
+values, and those of the other runs except ``test=events`` did not change.
+All nine runs passed on the patched RTL (0.44 s together), and all 18 items
+of ``gatesim`` on the patched netlist and on the final netlist of the ECO
+database. Coverage and mutants gave the figures above, with the same five
+survivors. Two more wrong copies of the model failed on the patched RTL: one
+that takes a producer inside its use latency as the source failed
+``test=events`` at row 3881 and ``test=ring`` at row 4980, and one in which
+a killed FA producer never traps failed ``test=events`` at row 4463.
 
 Built against the release 1.0 RTL, which counts nothing under codes 13 and
 14, the patched bench failed ``test=events`` at its first read
@@ -624,13 +648,10 @@ patched RTL (run bad-8, runs/eco1.rst).
 6.4 Open points
 ---------------
 
-The model leaves two outcomes open, and such a read is judged as a range:
-the source of an operand whose producer matches inside its own use latency
-(an FA producer at distance 1 or 2), which only a killed or trapping
-producer can reach, and whether a killed FA producer that would trap clears
-its write valid at age 6. The model was written before section 4.2 of the
-specification stated both, and it was not made exact afterwards. The first occurs 4
-times in ``test=ring``, 7 in ``test=config``, 7 in ``test=resets`` and 12 in
-``test=traps``, and widens one range of the ring test by 2. Each directed
-case runs at one placement of threads, registers and rows, and code 14 is
-counted only in ``test=ring`` and ``test=events``.
+The model decides whether a killed FA or FM producer would trap only when it
+knows every operand the producer reads. Over the nine runs (run
+model-count-1) it decides 407 such producers (52 of them trap) and leaves 19
+undecided, none of which leaves an event open; in a later test one may, and
+its read is then judged as a range. Each directed case runs at one placement
+of threads, registers and rows, and code 14 is counted only in ``test=ring``
+and ``test=events``.

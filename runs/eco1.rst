@@ -127,6 +127,36 @@ bad-8           ``make -k checks-bad`` in final-8's tree: status 0, every bad
                 the patched sources and the release 1.0 placed database named
                 for that case, both targets ended with status 0, every bad
                 input caught, on databases byte-identical to final-8's.
+rtl-retry-2     ``signoff run signoff/fgu_eco1.toml --only rtl`` on final-8's
+                ECO database, with the same signoff 1.6d, in a later session
+                on 2026-12-21: the same 27 registers of ``u_gmul`` different
+                in cycle 166, and the same 4 points left to the random runs.
+events-exact-1  the patched model takes a producer that matches inside its
+                use latency as no source (specification, section 4.2) instead
+                of leaving the event open. Only two counter reads of
+                ``test=ring`` changed, from ranges of 3 to exact values.
+                ``--only bench,coverage,mutants,gatesim``: all passed, the
+                same figures and survivors as before.
+events-exact-2  two cases of producers read inside their use latency added to
+                ``test=events``; stopped after bench and coverage had passed,
+                once the next change was ready.
+model-bad-5     the bench binary of events-exact-1 on vectors of two wrong
+                copies of the model: a producer inside its use latency taken
+                as the source failed ``test=events`` (row 3881) and
+                ``test=ring`` (row 4980); a killed FA producer that never
+                traps failed ``test=events`` (row 4463). The same binary
+                passed all nine runs on the right vectors.
+events-exact-3  the model also decides whether a killed FA or FM producer
+                traps, from the values it reads where it knows them, and
+                ``test=events`` has two more cases, a killed FA producer with
+                and without a trap (6440 cycles). ``--only
+                bench,coverage,mutants,gatesim``: all passed, bench 13 of 13,
+                coverage 99.8% lines and 99.7% branches, gatesim 18 of 18,
+                mutants 27 of 30 and 18 of 20 with the same five survivors.
+model-count-1   a copy of the final patched generator that prints its open
+                events and killed FA and FM producers: no event open in the
+                nine runs, 407 killed producers decided (52 trap), 19
+                undecided.
 ==============  ===============================================================
 
 4. Results
@@ -149,19 +179,19 @@ Figure               Value  Goal
 
 Timing before and after, as sign-off reads it:
 
-====================  ====================  ====================
-Figure                Release 1.0 (final-4)  ECO 1 (eco1-main3)
-====================  ====================  ====================
-Setup, SS             +21.2 ps              +21.1 ps
-Setup, TT / FF        +232.3 / +312.8 ps    +231.1 / +311.4 ps
-Hold, FF              +9.6 ps               +9.7 ps
-Hold, TT / SS         +18.2 / +28.6 ps      +18.3 / +28.5 ps
-Clock skew            78.2 ps               78.4 ps
-Port skew             19.8 ps               19.9 ps
-Cell area             4935.6 um2            4939.9 um2
-Power                 28.4 mW               28.4 mW
-IR drop, VDD          0.80%                 0.80%
-====================  ====================  ====================
+====================  ======================  ====================
+Figure                Release 1.0 (final-4)   ECO 1 (eco1-main3)
+====================  ======================  ====================
+Setup, SS             +21.2 ps                +21.1 ps
+Setup, TT / FF        +232.3 / +312.8 ps      +231.1 / +311.4 ps
+Hold, FF              +9.6 ps                 +9.7 ps
+Hold, TT / SS         +18.2 / +28.6 ps        +18.3 / +28.5 ps
+Clock skew            78.2 ps                 78.4 ps
+Port skew             19.8 ps                 19.9 ps
+Cell area             4935.6 um2              4939.9 um2
+Power                 28.4 mW                 28.4 mW
+IR drop, VDD          0.80%                   0.80%
+====================  ======================  ====================
 
 equiv proved the ECO netlist equal to the patched RTL's netlist, every
 register, clock, reset and output. The rtl check proved 3,398 of 3,402

@@ -65,7 +65,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      int      tid, opcode, rd, pipe;
      int      writes_bank, writes;
      int      killed, unfinished;
-+    int      disabled, traps, issue_row, kill_last;
++    int      disabled, traps, trap_open, issue_row, kill_last;
      unsigned flags, fcc;
      uint64_t result;
      int      store;
@@ -116,7 +116,16 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  
                      if (value_low < low)
                          low = value_low;
-@@ -393,6 +418,16 @@
+@@ -375,6 +400,8 @@
+     g->bank_run[0] = g->bank_run[1] = 0;
+ }
+ 
++static int operand_known(gen *g, int tid, int reg, int row);
++
+ static inflight build_operation(gen *g, int row)
+ {
+     inflight op;
+@@ -393,6 +420,16 @@
      op.pipe = fgu_op_pipe((unsigned)op.opcode);
      op.writes_bank = fgu_op_writes_register((unsigned)op.opcode);
      op.killed = g->kill_until[t] >= row;
@@ -133,7 +142,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  
      // Reads by a live operation obey the latency rules and see written registers
      for (int s = 0; s < 3; s++) {
-@@ -408,9 +443,11 @@
+@@ -408,9 +445,24 @@
      disabled = pipe_disabled(g, op.pipe, row);
      if (disabled < 0 && !op.killed)
          fail(g, "%s issued while its pipe disable is changing", fgu_op_name((unsigned)op.opcode));
@@ -142,10 +151,23 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      fgu_op_execute((unsigned)op.opcode, (unsigned)g->pick_rm, g->arch[t][g->pick_rs1],
                     g->arch[t][g->pick_rs2], g->arch[t][g->pick_rd], &outcome);
 +    op.traps = !op.killed && disabled == 0 && outcome.unfinished;
++
++    // A killed FA or FM operation still traps at its age, from the values it
++    // reads. They are the model's own only where each read operand comes
++    // from a live result, the SRAM or LW2.
++    if (op.killed && disabled == 0 && (op.pipe == FGU_PIPE_FA || op.pipe == FGU_PIPE_FM)) {
++        int known = 1;
++
++        for (int s = 0; s < 3; s++)
++            if (reads & (1u << s))
++                known &= operand_known(g, t, source[s], row);
++        op.trap_open = !known;
++        op.traps = known && outcome.unfinished;
++    }
      if (disabled > 0) {
          memset(&outcome, 0, sizeof outcome);
          outcome.unfinished = 1;
-@@ -448,6 +485,93 @@
+@@ -448,6 +500,118 @@
      return op;
  }
  
@@ -164,9 +186,9 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
 +    }
 +}
 +
-+// Write valid of a producer in the tags during one row. A killed FA or FM
-+// operation that would also trap may clear its own valid before the kill
-+// window does, and the values it reads are not modelled, so that is open.
++// Write valid of a producer in the tags during one row. A trap clears it at
++// the trap's age, before a kill window may. Whether a killed FA or FM
++// operation traps is open where the model does not know what it reads.
 +static int tag_valid(const inflight *p, int row)
 +{
 +    int age = row - p->issue_row;
@@ -176,7 +198,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
 +        return 0;
 +    if (p->traps && age >= trap_age)
 +        return 0;
-+    if (p->killed && (p->pipe == FGU_PIPE_FA || p->pipe == FGU_PIPE_FM) && age >= trap_age)
++    if (p->trap_open && age >= trap_age)
 +        return EVENT_MAYBE;
 +    if (p->disabled < 0)
 +        return EVENT_MAYBE;
@@ -184,11 +206,12 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
 +}
 +
 +// Whether an operand issued in this row comes from a pipe result or a hold
-+// register. The youngest valid producer wins. A killed or trapping producer
-+// inside its use latency has no source in the bypass table, so that is open.
++// register (section 4.2). The youngest producer with a valid write wins, and
++// one that matches inside its own use latency gives the operand no source.
++// Past a producer whose valid is open, both outcomes stay possible.
 +static int pipe_source(gen *g, int tid, int reg, int row)
 +{
-+    int can_sram = 0, can_pipe = 0;
++    unsigned outcomes = 0;
 +
 +    for (int distance = 1; distance <= 6; distance++) {
 +        const inflight *p = &g->age[distance];
@@ -199,12 +222,36 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
 +        valid = tag_valid(p, row + 1);
 +        if (valid == 0)
 +            continue;
-+        can_pipe = 1;
-+        can_sram |= !has_pipe_source(p->pipe, distance);
++        outcomes |= has_pipe_source(p->pipe, distance) ? 2u : 1u;
 +        if (valid == 1)
-+            return can_sram ? EVENT_MAYBE : 1;
++            return outcomes == 3u ? EVENT_MAYBE : (int)(outcomes >> 1);
 +    }
-+    return can_pipe ? EVENT_MAYBE : 0;
++    outcomes |= 1u;
++    return outcomes == 3u ? EVENT_MAYBE : (int)(outcomes >> 1);
++}
++
++// Whether the value that an operand issued in this row reads is the model's
++// architectural value: a load accepted in the row (LW2), the youngest
++// producer with a valid write when it is live, untrapped and past its use
++// latency, or the SRAM when no producer matches
++static int operand_known(gen *g, int tid, int reg, int row)
++{
++    if (!g->arch_known[tid][reg] || g->load_pending[tid][reg])
++        return 0;
++    if (g->load_row[tid][reg] == row)
++        return 1;
++    for (int distance = 1; distance <= 6; distance++) {
++        const inflight *p = &g->age[distance];
++        int valid;
++
++        if (!p->valid || p->tid != tid || p->rd != reg)
++            continue;
++        valid = tag_valid(p, row + 1);
++        if (valid == 0)
++            continue;
++        return valid == 1 && !p->killed && !p->traps && p->disabled == 0 && has_pipe_source(p->pipe, distance);
++    }
++    return 1;
 +}
 +
 +static void source_events(gen *g, int row, int load_tid, int load_rd, int *pipe_event, int *load_event)
@@ -239,7 +286,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  static void step(gen *g)
  {
      int n = g->row;
-@@ -493,6 +617,7 @@
+@@ -493,6 +657,7 @@
  
      if (reset) {
          flush_pipeline(g);
@@ -247,7 +294,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
          counters_step(g, n, event, 1);
          g->core_release_row = n + 1;
      } else {
-@@ -542,13 +667,18 @@
+@@ -542,13 +707,18 @@
              event[12] = 1;
          }
  
@@ -270,7 +317,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
              g->last_issue_row = n;
          }
          for (int p = 0; p < 2; p++) {
-@@ -572,6 +702,21 @@
+@@ -572,6 +742,21 @@
              g->sram_known[g->lw1_tid][g->lw1_rd] = 1;
          }
  
@@ -292,7 +339,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
          event[1] = 1;
          counters_step(g, n, event, 0);
      }
-@@ -678,12 +823,24 @@
+@@ -678,12 +863,24 @@
      p->rm = rm;
  }
  
@@ -318,7 +365,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
              last = row;
      return last;
  }
-@@ -693,22 +850,37 @@
+@@ -693,22 +890,37 @@
      int last = plan_last(g);
  
      while (g->row <= last) {
@@ -358,7 +405,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  static int place_case(gen *g, int cursor, const case_item *items, int count)
  {
      int base = cursor < g->row ? g->row : cursor;
-@@ -716,15 +888,25 @@
+@@ -716,15 +928,25 @@
      for (;;) {
          int fits = 1;
  
@@ -389,7 +436,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      return base;
  }
  
-@@ -847,10 +1029,12 @@
+@@ -847,10 +1069,12 @@
          if (e->row < g->core_release_row + COUNTER_SETTLE || e->row < g->ring_release_row + COUNTER_SETTLE)
              fail(g, "counter read too soon after a reset");
          e->expect &= ~0xFFFFFFFFULL;
@@ -404,7 +451,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      } else {
          e->expect = (e->expect & ~0xFFFFFFFFULL) | ring_read_value(g, addr);
      }
-@@ -965,7 +1149,9 @@
+@@ -965,7 +1189,9 @@
  // outputs and a mask of fields left open (bit 0 cmpl_valid up to bit 9
  // lsu_st_data, in port order). A ring row (2) lists a packet before the cycle
  // row that follows it: kind, packet, expected response valid and packet, and
@@ -415,7 +462,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  static void write_vectors(gen *g, const char *folder)
  {
      char path[512];
-@@ -988,8 +1174,9 @@
+@@ -988,8 +1214,9 @@
  
              if (e->kind == RING_RESET_MARK)
                  continue;
@@ -427,7 +474,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
          }
          if (r->note != NULL)
              fprintf(file, "// row %d: %s\n", n, r->note);
-@@ -1191,6 +1378,8 @@
+@@ -1191,6 +1418,8 @@
      for (int s = 0; s < 3; s++) {
          if (!(reads & (1u << s)))
              continue;
@@ -436,7 +483,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
          if (g->load_pending[tid][source[s]] || !g->arch_known[tid][source[s]])
              return 0;
          if (row < g->ready_row[tid][source[s]])
-@@ -1265,6 +1454,7 @@
+@@ -1265,6 +1494,7 @@
      int      traps;         // subnormal operands and unknown opcodes allowed
      unsigned pipes;         // bit per pipe, bit 4 for stores
      int      registers;
@@ -444,7 +491,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  } traffic_options;
  
  static const int ga_opcodes[] = { 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08, 0x10, 0x13, 0x15, 0x17 };
-@@ -1305,6 +1495,25 @@
+@@ -1305,6 +1535,25 @@
      return chosen;
  }
  
@@ -470,7 +517,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  static int traffic_candidate(gen *g, int tid, const traffic_options *options, instruction *in)
  {
      static const int weight[5] = { 25, 15, 25, 20, 15 };
-@@ -1336,6 +1545,18 @@
+@@ -1336,6 +1585,18 @@
      rd = in->opcode == FGU_OP_STORE || in->opcode == FGU_OP_PDIST
               ? random_source(g, tid, in->opcode, options->registers)
               : random_below(g, options->registers);
@@ -489,7 +536,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      if (rs1 < 0 || rs2 < 0 || rd < 0)
          return 0;
      in->rs1 = rs1;
-@@ -1347,8 +1568,8 @@
+@@ -1347,8 +1608,8 @@
          return 1;
      if (pipe_disabled(g, fgu_op_pipe((unsigned)in->opcode), g->row) > 0)
          return options->traps;
@@ -500,7 +547,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      return !outcome.unfinished || options->traps;
  }
  
-@@ -1372,15 +1593,23 @@
+@@ -1372,15 +1633,23 @@
  
          if (random_below(g, 100) < options->load_percent)
              traffic_load(g, options);
@@ -524,7 +571,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
          if (options->sustained && !g->pick_valid)
              fail(g, "sustained traffic found no operation");
          step(g);
-@@ -1423,6 +1652,8 @@
+@@ -1423,6 +1692,8 @@
          }
      }
      g->ring_last_sample = -100;
@@ -533,7 +580,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      g->core_release_row = MAX_ROWS;
  
      // Both resets are held from the first row
-@@ -2327,7 +2558,7 @@
+@@ -2327,7 +2598,7 @@
  
      // Mixed traffic with frequent loads
      {
@@ -542,7 +589,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  
          note(g, "random traffic with loads");
          traffic(g, &options);
-@@ -2529,7 +2760,7 @@
+@@ -2529,7 +2800,7 @@
  static void test_config(const char *folder)
  {
      gen *g = begin_test("config", 0xC0F16C0F16C0F16ULL);
@@ -551,7 +598,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      static const unsigned settings[] = { 0x1, 0x0, 0x2, 0x0, 0x4, 0x0, 0x8, 0x0, 0xF, 0x5, 0xA, 0x0,
                                           0x10, 0x13, 0x1C, 0x10, 0x0 };
  
-@@ -2570,7 +2801,7 @@
+@@ -2570,7 +2841,7 @@
  // of the live count would hold the later events too.
  static void snapshot_read(gen *g, int counters)
  {
@@ -560,7 +607,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      int snapshot, changed = 0;
      double load_ns;
  
-@@ -2645,7 +2876,7 @@
+@@ -2645,7 +2916,7 @@
  static void test_ring(const char *folder)
  {
      gen *g = begin_test("ring", 0x5171A9F1E1D0F00DULL);
@@ -569,7 +616,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  
      power_up(g);
      load_registers(g, 16);
-@@ -2805,7 +3036,7 @@
+@@ -2805,7 +3076,7 @@
  static void test_resets(const char *folder)
  {
      gen *g = begin_test("resets", 0x2E5E7A11C0DE0042ULL);
@@ -578,7 +625,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  
      // First ring access at power-up, and one presented a cycle too early
      ring_send_kind(g, RING_PROBE, ring_packet(0, 1, RING_NODE, ADDR_EVSEL, 0xFFFF));
-@@ -2874,7 +3105,7 @@
+@@ -2874,7 +3145,7 @@
  static void test_workload(const char *folder)
  {
      gen *g = begin_test("workload", 0x0F6E5D4C3B2A1908ULL);
@@ -587,7 +634,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      int start;
  
      power_up(g);
-@@ -2904,6 +3135,377 @@
+@@ -2904,6 +3175,410 @@
  }
  
  // ============================================================================
@@ -770,12 +817,45 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
 +        { 7, 3, FGU_OP_STORE, 0, 0, E_W0, 0 }
 +    };
 +
++    // A trapping producer read inside its use latency gives the operand no
++    // source, so only the reads from its late result count
++    static const case_item fa_early[] = {
++        { 0, 2, FGU_OP_FADDD, T_SUB_D1, T_NORMAL_D, E_W0, 0 }, { 1, 2, FGU_OP_FXOR, E_W0, REG_K1, E_Q0, 0 },
++        { 2, 2, FGU_OP_FAND, REG_K1, E_W0, E_Q1, 0 },          { 3, 2, FGU_OP_FXOR, E_W0, REG_K2, E_Q2, 0 },
++        { 8, 2, FGU_OP_STORE, 0, 0, E_W0, 0 }
++    };
++    static const case_item fm_early[] = {
++        { 0, 3, FGU_OP_FMULD, T_MIN_D, T_HALF_D, E_W0, 0 }, { 1, 3, FGU_OP_FXOR, E_W0, REG_K1, E_Q0, 0 },
++        { 2, 3, FGU_OP_FAND, REG_K2, E_W0, E_Q1, 0 },       { 3, 3, FGU_OP_FXOR, E_W0, E_W0, E_Q3, 0 },
++        { 4, 3, FGU_OP_FOR, E_W0, REG_K1, E_Q2, 0 },        { 8, 3, FGU_OP_STORE, 0, 0, E_W0, 0 }
++    };
++
++    // A killed FA producer that would trap clears its write valid at age 6,
++    // before the window does: read at distance 5 it is not chosen, and the
++    // same producer without a trap is
++    static const case_item killed_trap[] = {
++        { 0, 2, FGU_OP_FADDS, T_SUB_S1, T_NORMAL_S, E_Q0, 0 }, { 1, 2, FGU_OP_FADDD, T_SUB_D1, T_NORMAL_D, E_W0, 0 },
++        { 4, 2, FGU_OP_FXOR, E_W0, REG_K1, E_Q1, 0 },          { 5, 2, FGU_OP_FAND, REG_K1, E_W0, E_Q2, 0 },
++        { 6, 2, FGU_OP_FXOR, E_W0, REG_K2, E_Q3, 0 },          { 12, 2, FGU_OP_STORE, 0, 0, E_W0, 0 }
++    };
++    static const case_item killed_live[] = {
++        { 0, 2, FGU_OP_FADDS, T_SUB_S1, T_NORMAL_S, E_Q0, 0 }, { 1, 2, FGU_OP_FADDD, REG_ONE, REG_ONE, E_W0, 0 },
++        { 4, 2, FGU_OP_FXOR, E_W0, REG_K1, E_Q1, 0 },          { 5, 2, FGU_OP_FAND, REG_K1, E_W0, E_Q2, 0 },
++        { 6, 2, FGU_OP_FXOR, E_W0, REG_K2, E_Q3, 0 },          { 12, 2, FGU_OP_STORE, 0, 0, E_W0, 0 }
++    };
++
 +    events_case(g, (*index)++, "unknown opcode with matching fields", unknown_reader, COUNT_OF(unknown_reader), 0, 0);
 +    events_case(g, (*index)++, "unknown opcode over an older producer", unknown_writer, COUNT_OF(unknown_writer), 2,
 +                0);
 +    events_case(g, (*index)++, "killed producers and readers around the window", window, COUNT_OF(window), 4, 0);
 +    events_case(g, (*index)++, "trapping FA producer, distances 3 to 6", fa_trap, COUNT_OF(fa_trap), 2, 0);
 +    events_case(g, (*index)++, "trapping FM producer, distances 4 to 7", fm_trap, COUNT_OF(fm_trap), 2, 0);
++    events_case(g, (*index)++, "trapping FA producer, distances 1 to 3", fa_early, COUNT_OF(fa_early), 1, 0);
++    events_case(g, (*index)++, "trapping FM producer, distances 1 to 4", fm_early, COUNT_OF(fm_early), 1, 0);
++    events_case(g, (*index)++, "killed FA producer that would trap, distances 3 to 5", killed_trap,
++                COUNT_OF(killed_trap), 2, 0);
++    events_case(g, (*index)++, "killed FA producer without a trap, distances 3 to 5", killed_live,
++                COUNT_OF(killed_live), 3, 0);
 +}
 +
 +// A GM producer of a disabled pipe is never chosen. A GM reader of a
@@ -965,7 +1045,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  // Main
  // ============================================================================
  
-@@ -2917,7 +3519,7 @@
+@@ -2917,7 +3592,7 @@
      } tests[] = {
          { "pipes", test_pipes },   { "bypass", test_bypass }, { "loads", test_loads },
          { "traps", test_traps },   { "config", test_config }, { "ring", test_ring },

@@ -189,8 +189,8 @@ apart from their originals the x2 distance pair no longer sums as in the
 RTL and 23 x2 registers change, two of them among those that the check
 names; started equal, the pair sums as in the RTL. Whether the check's random runs start the clones apart was not
 tested, since the check keeps no repeat command. Run again with the same
-signoff 1.6d on 2026-12-21 (run eco1-rtl-retry), the check reported the
-same 27 registers in cycle 166. The item stands open in signoff/pending as a
+signoff 1.6d on 2026-12-21 (runs eco1-rtl-retry and rtl-retry-2), the
+check reported the same 27 registers in cycle 166. The item stands open in signoff/pending as a
 tool row, with `make check-gm-carry`, `make clone-list` and
 `make check-clone-start` in its place, so release 1.1 is not signed off. Its release run (`make eco1-release`, the release
 bars, nothing open) on the ECO database of final-6 passed 29 checks, the
@@ -205,6 +205,16 @@ record check among them, and failed on rtl alone (runs/release_1_1_eco1.txt).
 | placed cells | 38,784 | 38,814 |
 | scan chains | 7 of 424 and 1 of 423 flops | chain 5 at 426, the others unchanged |
 | power, IR drop on VDD | 28.4 mW, 0.80% | 28.4 mW, 0.80% |
+
+The patched bench's ninth run, `test=events`, checks codes 13 and 14 on
+all four counters through ring reads against the patched model, which
+follows the bypass choice of specification section 4.2: a producer read
+inside its use latency gives no source, and a killed FA or FM producer that
+would trap leaves the choice at its trap age, which the model decides
+where it knows the values that producer reads (no event of the nine runs
+is left open, run model-count-1). Run events-exact-3
+passed bench, coverage, mutants and gatesim with that model, and two wrong
+copies of it failed (doc/verification.rst, section 6).
 
 The views of release 1.1 are written by `make eco1` into
 build/fgu_eco1/views/, with the same files as release 1.0. The LEF and SDC
