@@ -609,7 +609,7 @@ All nine runs passed, in 0.42 s together. Lines were covered to 99.8% (555 of
 proved equivalent) and 18 of 20 in control logic, with the same five
 survivors as the release 1.0 draw (section 4.1).
 
-The model then followed section 4.2 exactly (section 6.1), and
+The model then followed section 4.2 (section 6.1), and
 ``test=events`` gained the last four cases of section 6.2 (run
 events-exact-3, ``--only bench,coverage,mutants,gatesim``). The vectors of
 ``test=ring`` changed in two counter reads, whose ranges of 3 became exact
@@ -620,7 +620,10 @@ database. Coverage and mutants gave the figures above, with the same five
 survivors. Two more wrong copies of the model failed on the patched RTL: one
 that takes a producer inside its use latency as the source failed
 ``test=events`` at row 3881 and ``test=ring`` at row 4980, and one in which
-a killed FA producer never traps failed ``test=events`` at row 4463.
+a killed FA producer never traps failed ``test=events`` at row 4463. The
+clean ``make signoff`` of run final-9 then passed bench (13 of 13),
+coverage, mutants and gatesim (18 of 18) on these vectors in the ECO
+configuration's whole sign-off run.
 
 Built against the release 1.0 RTL, which counts nothing under codes 13 and
 14, the patched bench failed ``test=events`` at its first read

@@ -157,6 +157,16 @@ model-count-1   a copy of the final patched generator that prints its open
                 events and killed FA and FM producers: no event open in the
                 nine runs, 407 killed producers decided (52 trap), 19
                 undecided.
+final-9         ``make signoff`` from a clean clone of 8a74bde, with the
+                exact model, with build/ empty, 78 minutes: release 1.0
+                SIGNOFF PASS (28 checks) and ECO 1 SIGNOFF OPEN on rtl alone
+                (the same 27 registers in cycle 166), bench 13 of 13 and
+                gatesim 18 of 18 on the new vectors, every own script passing
+                on both databases, and ``make signoff`` ending with status 0.
+                final.odb, final.v and final.def are byte-identical to
+                final-8's on both databases, and runs/signoff.csv was
+                rewritten unchanged. CI (.ci/run) passed with an empty HOME
+                on a clean clone of 8a74bde in 9.9 minutes.
 ==============  ===============================================================
 
 4. Results
