@@ -167,7 +167,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      if (disabled > 0) {
          memset(&outcome, 0, sizeof outcome);
          outcome.unfinished = 1;
-@@ -448,6 +500,118 @@
+@@ -448,6 +500,125 @@
      return op;
  }
  
@@ -205,6 +205,22 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
 +    return 1;
 +}
 +
++// The next producer, from a distance on, of the thread and register whose
++// write valid is set or open in the consumer's D stage: its distance, or 0
++static int next_producer(gen *g, int tid, int reg, int row, int from, int *valid)
++{
++    for (int distance = from; distance <= 6; distance++) {
++        const inflight *p = &g->age[distance];
++
++        if (!p->valid || p->tid != tid || p->rd != reg)
++            continue;
++        *valid = tag_valid(p, row + 1);
++        if (*valid != 0)
++            return distance;
++    }
++    return 0;
++}
++
 +// Whether an operand issued in this row comes from a pipe result or a hold
 +// register (section 4.2). The youngest producer with a valid write wins, and
 +// one that matches inside its own use latency gives the operand no source.
@@ -212,21 +228,16 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
 +static int pipe_source(gen *g, int tid, int reg, int row)
 +{
 +    unsigned outcomes = 0;
++    int valid = 0;
 +
-+    for (int distance = 1; distance <= 6; distance++) {
-+        const inflight *p = &g->age[distance];
-+        int valid;
-+
-+        if (!p->valid || p->tid != tid || p->rd != reg)
-+            continue;
-+        valid = tag_valid(p, row + 1);
-+        if (valid == 0)
-+            continue;
-+        outcomes |= has_pipe_source(p->pipe, distance) ? 2u : 1u;
++    for (int distance = next_producer(g, tid, reg, row, 1, &valid); distance != 0;
++         distance = next_producer(g, tid, reg, row, distance + 1, &valid)) {
++        outcomes |= has_pipe_source(g->age[distance].pipe, distance) ? 2u : 1u;
 +        if (valid == 1)
-+            return outcomes == 3u ? EVENT_MAYBE : (int)(outcomes >> 1);
++            break;
 +    }
-+    outcomes |= 1u;
++    if (valid != 1)
++        outcomes |= 1u;
 +    return outcomes == 3u ? EVENT_MAYBE : (int)(outcomes >> 1);
 +}
 +
@@ -236,22 +247,18 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
 +// latency, or the SRAM when no producer matches
 +static int operand_known(gen *g, int tid, int reg, int row)
 +{
++    int valid = 0, distance;
++    const inflight *p;
++
 +    if (!g->arch_known[tid][reg] || g->load_pending[tid][reg])
 +        return 0;
 +    if (g->load_row[tid][reg] == row)
 +        return 1;
-+    for (int distance = 1; distance <= 6; distance++) {
-+        const inflight *p = &g->age[distance];
-+        int valid;
-+
-+        if (!p->valid || p->tid != tid || p->rd != reg)
-+            continue;
-+        valid = tag_valid(p, row + 1);
-+        if (valid == 0)
-+            continue;
-+        return valid == 1 && !p->killed && !p->traps && p->disabled == 0 && has_pipe_source(p->pipe, distance);
-+    }
-+    return 1;
++    distance = next_producer(g, tid, reg, row, 1, &valid);
++    if (distance == 0)
++        return 1;
++    p = &g->age[distance];
++    return valid == 1 && !p->killed && !p->traps && p->disabled == 0 && has_pipe_source(p->pipe, distance);
 +}
 +
 +static void source_events(gen *g, int row, int load_tid, int load_rd, int *pipe_event, int *load_event)
@@ -286,7 +293,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  static void step(gen *g)
  {
      int n = g->row;
-@@ -493,6 +657,7 @@
+@@ -493,6 +664,7 @@
  
      if (reset) {
          flush_pipeline(g);
@@ -294,7 +301,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
          counters_step(g, n, event, 1);
          g->core_release_row = n + 1;
      } else {
-@@ -542,13 +707,18 @@
+@@ -542,13 +714,18 @@
              event[12] = 1;
          }
  
@@ -317,7 +324,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
              g->last_issue_row = n;
          }
          for (int p = 0; p < 2; p++) {
-@@ -572,6 +742,21 @@
+@@ -572,6 +749,21 @@
              g->sram_known[g->lw1_tid][g->lw1_rd] = 1;
          }
  
@@ -339,7 +346,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
          event[1] = 1;
          counters_step(g, n, event, 0);
      }
-@@ -678,12 +863,24 @@
+@@ -678,12 +870,24 @@
      p->rm = rm;
  }
  
@@ -365,7 +372,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
              last = row;
      return last;
  }
-@@ -693,22 +890,37 @@
+@@ -693,22 +897,37 @@
      int last = plan_last(g);
  
      while (g->row <= last) {
@@ -405,7 +412,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  static int place_case(gen *g, int cursor, const case_item *items, int count)
  {
      int base = cursor < g->row ? g->row : cursor;
-@@ -716,15 +928,25 @@
+@@ -716,15 +935,25 @@
      for (;;) {
          int fits = 1;
  
@@ -436,7 +443,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      return base;
  }
  
-@@ -847,10 +1069,12 @@
+@@ -847,10 +1076,12 @@
          if (e->row < g->core_release_row + COUNTER_SETTLE || e->row < g->ring_release_row + COUNTER_SETTLE)
              fail(g, "counter read too soon after a reset");
          e->expect &= ~0xFFFFFFFFULL;
@@ -451,7 +458,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      } else {
          e->expect = (e->expect & ~0xFFFFFFFFULL) | ring_read_value(g, addr);
      }
-@@ -965,7 +1189,9 @@
+@@ -965,7 +1196,9 @@
  // outputs and a mask of fields left open (bit 0 cmpl_valid up to bit 9
  // lsu_st_data, in port order). A ring row (2) lists a packet before the cycle
  // row that follows it: kind, packet, expected response valid and packet, and
@@ -462,7 +469,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  static void write_vectors(gen *g, const char *folder)
  {
      char path[512];
-@@ -988,8 +1214,9 @@
+@@ -988,8 +1221,9 @@
  
              if (e->kind == RING_RESET_MARK)
                  continue;
@@ -474,7 +481,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
          }
          if (r->note != NULL)
              fprintf(file, "// row %d: %s\n", n, r->note);
-@@ -1191,6 +1418,8 @@
+@@ -1191,6 +1425,8 @@
      for (int s = 0; s < 3; s++) {
          if (!(reads & (1u << s)))
              continue;
@@ -483,7 +490,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
          if (g->load_pending[tid][source[s]] || !g->arch_known[tid][source[s]])
              return 0;
          if (row < g->ready_row[tid][source[s]])
-@@ -1265,6 +1494,7 @@
+@@ -1265,6 +1501,7 @@
      int      traps;         // subnormal operands and unknown opcodes allowed
      unsigned pipes;         // bit per pipe, bit 4 for stores
      int      registers;
@@ -491,7 +498,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  } traffic_options;
  
  static const int ga_opcodes[] = { 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08, 0x10, 0x13, 0x15, 0x17 };
-@@ -1305,6 +1535,25 @@
+@@ -1305,6 +1542,25 @@
      return chosen;
  }
  
@@ -517,7 +524,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  static int traffic_candidate(gen *g, int tid, const traffic_options *options, instruction *in)
  {
      static const int weight[5] = { 25, 15, 25, 20, 15 };
-@@ -1336,6 +1585,18 @@
+@@ -1336,6 +1592,18 @@
      rd = in->opcode == FGU_OP_STORE || in->opcode == FGU_OP_PDIST
               ? random_source(g, tid, in->opcode, options->registers)
               : random_below(g, options->registers);
@@ -536,7 +543,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      if (rs1 < 0 || rs2 < 0 || rd < 0)
          return 0;
      in->rs1 = rs1;
-@@ -1347,8 +1608,8 @@
+@@ -1347,8 +1615,8 @@
          return 1;
      if (pipe_disabled(g, fgu_op_pipe((unsigned)in->opcode), g->row) > 0)
          return options->traps;
@@ -547,7 +554,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      return !outcome.unfinished || options->traps;
  }
  
-@@ -1372,15 +1633,23 @@
+@@ -1372,15 +1640,23 @@
  
          if (random_below(g, 100) < options->load_percent)
              traffic_load(g, options);
@@ -571,7 +578,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
          if (options->sustained && !g->pick_valid)
              fail(g, "sustained traffic found no operation");
          step(g);
-@@ -1423,6 +1692,8 @@
+@@ -1423,6 +1699,8 @@
          }
      }
      g->ring_last_sample = -100;
@@ -580,7 +587,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      g->core_release_row = MAX_ROWS;
  
      // Both resets are held from the first row
-@@ -2327,7 +2598,7 @@
+@@ -2327,7 +2605,7 @@
  
      // Mixed traffic with frequent loads
      {
@@ -589,7 +596,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  
          note(g, "random traffic with loads");
          traffic(g, &options);
-@@ -2529,7 +2800,7 @@
+@@ -2529,7 +2807,7 @@
  static void test_config(const char *folder)
  {
      gen *g = begin_test("config", 0xC0F16C0F16C0F16ULL);
@@ -598,7 +605,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      static const unsigned settings[] = { 0x1, 0x0, 0x2, 0x0, 0x4, 0x0, 0x8, 0x0, 0xF, 0x5, 0xA, 0x0,
                                           0x10, 0x13, 0x1C, 0x10, 0x0 };
  
-@@ -2570,7 +2841,7 @@
+@@ -2570,7 +2848,7 @@
  // of the live count would hold the later events too.
  static void snapshot_read(gen *g, int counters)
  {
@@ -607,7 +614,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      int snapshot, changed = 0;
      double load_ns;
  
-@@ -2645,7 +2916,7 @@
+@@ -2645,7 +2923,7 @@
  static void test_ring(const char *folder)
  {
      gen *g = begin_test("ring", 0x5171A9F1E1D0F00DULL);
@@ -616,7 +623,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  
      power_up(g);
      load_registers(g, 16);
-@@ -2805,7 +3076,7 @@
+@@ -2805,7 +3083,7 @@
  static void test_resets(const char *folder)
  {
      gen *g = begin_test("resets", 0x2E5E7A11C0DE0042ULL);
@@ -625,7 +632,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  
      // First ring access at power-up, and one presented a cycle too early
      ring_send_kind(g, RING_PROBE, ring_packet(0, 1, RING_NODE, ADDR_EVSEL, 0xFFFF));
-@@ -2874,7 +3145,7 @@
+@@ -2874,7 +3152,7 @@
  static void test_workload(const char *folder)
  {
      gen *g = begin_test("workload", 0x0F6E5D4C3B2A1908ULL);
@@ -634,7 +641,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      int start;
  
      power_up(g);
-@@ -2904,6 +3175,410 @@
+@@ -2904,6 +3182,410 @@
  }
  
  // ============================================================================
@@ -1045,7 +1052,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  // Main
  // ============================================================================
  
-@@ -2917,7 +3592,7 @@
+@@ -2917,7 +3599,7 @@
      } tests[] = {
          { "pipes", test_pipes },   { "bypass", test_bypass }, { "loads", test_loads },
          { "traps", test_traps },   { "config", test_config }, { "ring", test_ring },
