@@ -167,6 +167,10 @@ final-9         ``make signoff`` from a clean clone of 8a74bde, with the
                 final-8's on both databases, and runs/signoff.csv was
                 rewritten unchanged. CI (.ci/run) passed with an empty HOME
                 on a clean clone of 8a74bde in 9.9 minutes.
+ci-196419b      .ci/run with an empty HOME on a clean clone of 196419b, whose
+                generator shares one producer scan between the source choice
+                and the known-operand test: passed in 9.0 minutes, its nine
+                vector files byte-identical to final-9's.
 ==============  ===============================================================
 
 4. Results

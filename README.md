@@ -155,7 +155,9 @@ specification section 4.2, with build/ empty (78 minutes): release 1.0
 SIGNOFF PASS (28 checks), ECO 1 SIGNOFF OPEN on rtl alone, every own script
 passing on both databases, final.odb, final.v and final.def byte-identical
 to final-8's on both, and runs/signoff.csv rewritten unchanged. CI passed
-with an empty HOME on a clean clone of 8a74bde (10 minutes). Run final-8 was `make signoff` from a clean
+with an empty HOME on clean clones of 8a74bde (10 minutes) and 196419b (9
+minutes), whose generator writes the same vectors byte for byte; the
+commits after 196419b change only documents. Run final-8 was `make signoff` from a clean
 clone of eff3911 with build/ empty (77 minutes), with the clone start-state
 simulation among the own scripts: release 1.0 SIGNOFF PASS, ECO 1 SIGNOFF
 OPEN on rtl alone, every own script passing on both databases, and
