@@ -553,12 +553,21 @@ exactly that amount.
 6.2 Run ``test=events``
 -----------------------
 
-The patched bench has a ninth run, ``test=events`` (6440 cycles). Each
-directed case runs alone, and all four counters are read once its events
-have stopped. Counters 0 and 2 count one source code and counters 1 and 3 the
-other, swapped from case to case. The generator refuses a case whose model
-count differs from the count that the case was built for. The cases and the
-counts of codes 13 and 14 are as follows.
+The patched bench has a ninth run, ``test=events`` (8685 cycles). The
+directed cases below run at four placements of threads, registers and rows.
+At the first, each case runs alone and all four counters are read once its
+events have stopped. Counters 0 and 2 count one source code and counters 1
+and 3 the other, swapped from case to case. At the other three, the threads
+of every case turn by 1, 2 and 3, its working registers (18 to 31) turn
+among themselves by 5, 0 and 9 while the constants it reads (0 to 17) stay,
+and each case starts 2, 3 and 4 rows after the last one ends. There the
+codes stay selected through the placement (``evsel`` 0xDEDE, 0xEDED and
+0xDEDE), each case waits for its events to stop, and the counters are read
+once at the end of the placement, 37 code 13 and 4 code 14 events each:
+reading them after every case would take about 5000 rows of ring traffic
+for each placement. At every placement the generator refuses a case whose
+model count differs from the count that the case was built for. The cases,
+with the counts of codes 13 and 14 at each placement, are as follows.
 
 ==================================================================  ========  ========
 Case                                                                Code 13   Code 14
@@ -585,9 +594,12 @@ clears it at age 6)
 The same producer without a trap (chosen up to the window's row)    3         0
 Disabled GM producer (never chosen) and disabled GM reader          1         0
 (counted)
-Core reset with source events in flight, first pick at E2 reading   1         1
-the first load
 ==================================================================  ========  ========
+
+The core reset case runs once, at the first placement: source events in
+flight when ``rst_n`` falls are dropped, the first pick, at E2, reads the
+first load after the reset from LW2, and the next pick reads its GA result
+(one event of each code).
 
 Two more phases follow. Operations across the fall of the counter clear each
 read their thread's result from distance 4 and the load of their own row,
@@ -625,6 +637,20 @@ clean ``make signoff`` of run final-9 then passed bench (13 of 13),
 coverage, mutants and gatesim (18 of 18) on these vectors in the ECO
 configuration's whole sign-off run.
 
+The directed cases then ran at four placements (section 6.2, run
+events-exact-4, ``--only bench,coverage,mutants,gatesim``). Only the
+vectors of ``test=events`` changed, from 6440 to 8685 cycles; the generator
+held every case to its counts at every placement. All nine runs passed on
+the patched RTL, all 18 items of ``gatesim`` passed on both netlists, and
+coverage (99.8% and 99.7%) and mutants (27 of 30 and 18 of 20, the same five
+survivors) did not change. The two wrong copies of the model above, made
+again from the new generator, failed at the same rows (run model-bad-6). A
+third copy, which takes a producer inside its use latency as the source only
+at the three later placements and reads their counters without holding the
+cases to their counts, failed ``test=events`` at row 5827, the read at the
+end of the second placement (the wrong model expected 0x3C, the RTL gave
+0x37), which shows that those reads are compared.
+
 Built against the release 1.0 RTL, which counts nothing under codes 13 and
 14, the patched bench failed ``test=events`` at its first read
 (``ring response of row 412: expected 22400000006 (data up to 00000006) got
@@ -653,8 +679,11 @@ patched RTL (run bad-8, runs/eco1.rst).
 
 The model decides whether a killed FA or FM producer would trap only when it
 knows every operand the producer reads. Over the nine runs (run
-model-count-1) it decides 407 such producers (52 of them trap) and leaves 19
+model-count-2) it decides 413 such producers (51 of them trap) and leaves 20
 undecided, none of which leaves an event open; in a later test one may, and
-its read is then judged as a range. Each directed case runs at one placement
-of threads, registers and rows, and code 14 is counted only in ``test=ring``
-and ``test=events``.
+its read is then judged as a range. At the three later placements of
+section 6.2 the counters are read only at the end of each placement, so a
+wrong count in one case there could be hidden by an opposite one in another
+case of the same placement. The core reset case and the clear phase run at
+one placement, and code 14 is counted only in ``test=ring`` and
+``test=events``.

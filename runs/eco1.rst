@@ -171,6 +171,30 @@ ci-196419b      .ci/run with an empty HOME on a clean clone of 196419b, whose
                 generator shares one producer scan between the source choice
                 and the known-operand test: passed in 9.0 minutes, its nine
                 vector files byte-identical to final-9's.
+rtl-retry-3     ``signoff run signoff/fgu_eco1.toml --only rtl`` on the ECO
+                database of final-9, with the same signoff 1.6d, in a later
+                session on 2026-12-21: the same 27 registers of ``u_gmul``
+                different in cycle 166, and the same 4 points left to the
+                random runs.
+events-exact-4  the directed cases of ``test=events`` run at four placements
+                of threads, registers and rows, the three later ones read at
+                their ends (8685 cycles; the other eight vector files
+                byte-identical). ``--only bench,coverage,mutants,gatesim``:
+                all passed, bench 13 of 13, coverage 99.8% lines and 99.7%
+                branches, gatesim 18 of 18, mutants 27 of 30 and 18 of 20
+                with the same five survivors.
+model-bad-6     the bench binary of events-exact-3 (same RTL and bench) on
+                vectors of wrong copies of the new generator: the two of
+                model-bad-5 failed at the same rows (3881 and 4980; 4463),
+                and one whose source rule is wrong only at the three later
+                placements failed ``test=events`` at row 5827, the read at
+                the end of the second placement. The same binary passed
+                ``test=events`` on the right vectors.
+model-count-2   the instrumented copy of model-count-1 made again from the
+                new generator: no event open in the nine runs, 413 killed
+                FA and FM producers decided (51 trap), 20 undecided. The
+                same instrument on the generator of events-exact-3 gives
+                model-count-1's 407, 52 and 19.
 ==============  ===============================================================
 
 4. Results

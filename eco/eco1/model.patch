@@ -412,7 +412,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  static int place_case(gen *g, int cursor, const case_item *items, int count)
  {
      int base = cursor < g->row ? g->row : cursor;
-@@ -716,15 +935,25 @@
+@@ -716,15 +935,26 @@
      for (;;) {
          int fits = 1;
  
@@ -428,22 +428,24 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
 +        }
          if (fits)
              break;
-         base++;
-     }
--    for (int i = 0; i < count; i++)
--        plan_put(g, base + items[i].offset, items[i].tid, items[i].opcode, items[i].rs1, items[i].rs2,
--                 items[i].rd, items[i].rm);
+-        base++;
++        if (++base >= MAX_ROWS)
++            fail(g, "no free rows for a case from row %d", cursor);
++    }
 +    for (int i = 0; i < count; i++) {
 +        if (items[i].opcode == PLAN_LOAD)
 +            plan_put_load(g, base + items[i].offset, items[i].tid, items[i].rd);
 +        else
 +            plan_put(g, base + items[i].offset, items[i].tid, items[i].opcode, items[i].rs1, items[i].rs2,
 +                     items[i].rd, items[i].rm);
-+    }
+     }
+-    for (int i = 0; i < count; i++)
+-        plan_put(g, base + items[i].offset, items[i].tid, items[i].opcode, items[i].rs1, items[i].rs2,
+-                 items[i].rd, items[i].rm);
      return base;
  }
  
-@@ -847,10 +1076,12 @@
+@@ -847,10 +1077,12 @@
          if (e->row < g->core_release_row + COUNTER_SETTLE || e->row < g->ring_release_row + COUNTER_SETTLE)
              fail(g, "counter read too soon after a reset");
          e->expect &= ~0xFFFFFFFFULL;
@@ -458,7 +460,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      } else {
          e->expect = (e->expect & ~0xFFFFFFFFULL) | ring_read_value(g, addr);
      }
-@@ -965,7 +1196,9 @@
+@@ -965,7 +1197,9 @@
  // outputs and a mask of fields left open (bit 0 cmpl_valid up to bit 9
  // lsu_st_data, in port order). A ring row (2) lists a packet before the cycle
  // row that follows it: kind, packet, expected response valid and packet, and
@@ -469,7 +471,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  static void write_vectors(gen *g, const char *folder)
  {
      char path[512];
-@@ -988,8 +1221,9 @@
+@@ -988,8 +1222,9 @@
  
              if (e->kind == RING_RESET_MARK)
                  continue;
@@ -481,7 +483,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
          }
          if (r->note != NULL)
              fprintf(file, "// row %d: %s\n", n, r->note);
-@@ -1191,6 +1425,8 @@
+@@ -1191,6 +1426,8 @@
      for (int s = 0; s < 3; s++) {
          if (!(reads & (1u << s)))
              continue;
@@ -490,7 +492,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
          if (g->load_pending[tid][source[s]] || !g->arch_known[tid][source[s]])
              return 0;
          if (row < g->ready_row[tid][source[s]])
-@@ -1265,6 +1501,7 @@
+@@ -1265,6 +1502,7 @@
      int      traps;         // subnormal operands and unknown opcodes allowed
      unsigned pipes;         // bit per pipe, bit 4 for stores
      int      registers;
@@ -498,7 +500,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  } traffic_options;
  
  static const int ga_opcodes[] = { 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08, 0x10, 0x13, 0x15, 0x17 };
-@@ -1305,6 +1542,25 @@
+@@ -1305,6 +1543,25 @@
      return chosen;
  }
  
@@ -524,7 +526,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  static int traffic_candidate(gen *g, int tid, const traffic_options *options, instruction *in)
  {
      static const int weight[5] = { 25, 15, 25, 20, 15 };
-@@ -1336,6 +1592,18 @@
+@@ -1336,6 +1593,18 @@
      rd = in->opcode == FGU_OP_STORE || in->opcode == FGU_OP_PDIST
               ? random_source(g, tid, in->opcode, options->registers)
               : random_below(g, options->registers);
@@ -543,7 +545,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      if (rs1 < 0 || rs2 < 0 || rd < 0)
          return 0;
      in->rs1 = rs1;
-@@ -1347,8 +1615,8 @@
+@@ -1347,8 +1616,8 @@
          return 1;
      if (pipe_disabled(g, fgu_op_pipe((unsigned)in->opcode), g->row) > 0)
          return options->traps;
@@ -554,7 +556,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      return !outcome.unfinished || options->traps;
  }
  
-@@ -1372,15 +1640,23 @@
+@@ -1372,15 +1641,23 @@
  
          if (random_below(g, 100) < options->load_percent)
              traffic_load(g, options);
@@ -578,7 +580,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
          if (options->sustained && !g->pick_valid)
              fail(g, "sustained traffic found no operation");
          step(g);
-@@ -1423,6 +1699,8 @@
+@@ -1423,6 +1700,8 @@
          }
      }
      g->ring_last_sample = -100;
@@ -587,7 +589,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      g->core_release_row = MAX_ROWS;
  
      // Both resets are held from the first row
-@@ -2327,7 +2605,7 @@
+@@ -2327,7 +2606,7 @@
  
      // Mixed traffic with frequent loads
      {
@@ -596,7 +598,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  
          note(g, "random traffic with loads");
          traffic(g, &options);
-@@ -2529,7 +2807,7 @@
+@@ -2529,7 +2808,7 @@
  static void test_config(const char *folder)
  {
      gen *g = begin_test("config", 0xC0F16C0F16C0F16ULL);
@@ -605,7 +607,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      static const unsigned settings[] = { 0x1, 0x0, 0x2, 0x0, 0x4, 0x0, 0x8, 0x0, 0xF, 0x5, 0xA, 0x0,
                                           0x10, 0x13, 0x1C, 0x10, 0x0 };
  
-@@ -2570,7 +2848,7 @@
+@@ -2570,7 +2849,7 @@
  // of the live count would hold the later events too.
  static void snapshot_read(gen *g, int counters)
  {
@@ -614,7 +616,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      int snapshot, changed = 0;
      double load_ns;
  
-@@ -2645,7 +2923,7 @@
+@@ -2645,7 +2924,7 @@
  static void test_ring(const char *folder)
  {
      gen *g = begin_test("ring", 0x5171A9F1E1D0F00DULL);
@@ -623,7 +625,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  
      power_up(g);
      load_registers(g, 16);
-@@ -2805,7 +3083,7 @@
+@@ -2805,7 +3084,7 @@
  static void test_resets(const char *folder)
  {
      gen *g = begin_test("resets", 0x2E5E7A11C0DE0042ULL);
@@ -632,7 +634,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  
      // First ring access at power-up, and one presented a cycle too early
      ring_send_kind(g, RING_PROBE, ring_packet(0, 1, RING_NODE, ADDR_EVSEL, 0xFFFF));
-@@ -2874,7 +3152,7 @@
+@@ -2874,7 +3153,7 @@
  static void test_workload(const char *folder)
  {
      gen *g = begin_test("workload", 0x0F6E5D4C3B2A1908ULL);
@@ -641,7 +643,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      int start;
  
      power_up(g);
-@@ -2904,6 +3182,410 @@
+@@ -2904,6 +3183,479 @@
  }
  
  // ============================================================================
@@ -697,18 +699,72 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
 +    ring_settle(g);
 +}
 +
++// Placement of the directed cases: threads turn by `turn` and the working
++// registers 18 to 31 by `shift` among themselves; the constants 0 to 17
++// stay. A case starts `delay` rows after the last one ends. The counts of a
++// case do not depend on its placement. At the first placement every case
++// selects its codes and reads the counters. The ring would need about 5000
++// rows for each further placement read that way, so there the codes stay
++// selected, each case's count is held to the model's, and the counters are
++// read once at the end of the placement.
++typedef struct {
++    int turn, shift, delay, batched;
++} events_placement;
++
++static const events_placement events_placements[] = {
++    { 0, 0, 1, 0 }, { 1, 5, 2, 1 }, { 2, 0, 3, 1 }, { 3, 9, 4, 1 }
++};
++static const char *const events_placement_notes[] = {
++    "directed cases, first placement", "directed cases, threads turned by 1, registers by 5, 2 rows apart",
++    "directed cases, threads turned by 2, 3 rows apart", "directed cases, threads turned by 3, registers by 9, 4 rows apart"
++};
++
++static events_placement events_place = { 0, 0, 1, 0 };
++static int              events_pipe_total, events_load_total;
++
++static int events_register(int r)
++{
++    return r < E_W0 ? r : E_W0 + (r - E_W0 + events_place.shift) % (REGISTERS - E_W0);
++}
++
 +static void events_case(gen *g, int index, const char *text, const case_item *items, int count, int pipe_count,
 +                        int load_count)
 +{
++    case_item placed[16];
 +    uint64_t before[4];
 +
-+    events_select(g, event_selects[index & 1]);
++    if (count > COUNT_OF(placed))
++        fail(g, "%s: %d items, more than a case holds", text, count);
++    for (int i = 0; i < count; i++) {
++        placed[i] = items[i];
++        placed[i].tid = (items[i].tid + events_place.turn) % THREADS;
++        placed[i].rs1 = events_register(items[i].rs1);
++        placed[i].rs2 = events_register(items[i].rs2);
++        placed[i].rd = events_register(items[i].rd);
++    }
++    if (!events_place.batched)
++        events_select(g, event_selects[index & 1]);
 +    for (int k = 0; k < 4; k++)
 +        before[k] = g->count_low[k];
 +    note(g, text);
-+    place_case(g, g->row + 1, items, count);
++    place_case(g, g->row + events_place.delay, placed, count);
 +    run_plan(g);
-+    events_read(g, text, before, pipe_count, load_count);
++    if (!events_place.batched) {
++        events_read(g, text, before, pipe_count, load_count);
++        return;
++    }
++    idle(g, 12);
++    for (int k = 0; k < 4; k++) {
++        unsigned code = (g->evsel >> (4 * k)) & 15;
++        int wanted = code == EVENT_PIPE_RESULT ? pipe_count : load_count;
++
++        if (g->count_low[k] != g->count_high[k] || g->count_low[k] - before[k] != (uint64_t)wanted)
++            fail(g, "%s: counter %d (code %u) counts %llu to %llu, the case gives %d", text, k, code,
++                 (unsigned long long)(g->count_low[k] - before[k]),
++                 (unsigned long long)(g->count_high[k] - before[k]), wanted);
++    }
++    events_pipe_total += pipe_count;
++    events_load_total += load_count;
 +}
 +
 +// One producer of each pipe, read at every distance from its use latency
@@ -1015,10 +1071,25 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
 +    traps_load(g);
 +    events_select(g, event_selects[0]);
 +
-+    events_distances(g, &index);
-+    events_operands(g, &index);
-+    events_kills(g, &index);
-+    events_disabled(g, &index);
++    // The directed cases at four placements of threads, registers and rows
++    for (int p = 0; p < COUNT_OF(events_placements); p++) {
++        uint64_t start[4];
++
++        events_place = events_placements[p];
++        events_pipe_total = events_load_total = 0;
++        if (events_place.batched)
++            events_select(g, event_selects[p & 1]);
++        for (int k = 0; k < 4; k++)
++            start[k] = g->count_low[k];
++        note(g, events_placement_notes[p]);
++        events_distances(g, &index);
++        events_operands(g, &index);
++        events_kills(g, &index);
++        events_disabled(g, &index);
++        if (events_place.batched)
++            events_read(g, events_placement_notes[p], start, events_pipe_total, events_load_total);
++    }
++    events_place = events_placements[0];
 +    events_core_reset(g, &index);
 +    events_counter_clear(g);
 +
@@ -1052,7 +1123,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  // Main
  // ============================================================================
  
-@@ -2917,7 +3599,7 @@
+@@ -2917,7 +3669,7 @@
      } tests[] = {
          { "pipes", test_pipes },   { "bypass", test_bypass }, { "loads", test_loads },
          { "traps", test_traps },   { "config", test_config }, { "ring", test_ring },
