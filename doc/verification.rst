@@ -649,7 +649,9 @@ third copy, which takes a producer inside its use latency as the source only
 at the three later placements and reads their counters without holding the
 cases to their counts, failed ``test=events`` at row 5827, the read at the
 end of the second placement (the wrong model expected 0x3C, the RTL gave
-0x37), which shows that those reads are compared.
+0x37), which shows that those reads are compared. The clean ``make signoff`` of run final-10 then
+passed bench (13 of 13), coverage, mutants and gatesim (18 of 18) on these
+vectors in the ECO configuration's whole sign-off run.
 
 Built against the release 1.0 RTL, which counts nothing under codes 13 and
 14, the patched bench failed ``test=events`` at its first read

@@ -195,6 +195,18 @@ model-count-2   the instrumented copy of model-count-1 made again from the
                 FA and FM producers decided (51 trap), 20 undecided. The
                 same instrument on the generator of events-exact-3 gives
                 model-count-1's 407, 52 and 19.
+ci-c419ff2      .ci/run with an empty HOME on a clean clone of c419ff2, the
+                commit of the four placements: passed in 9.2 minutes, its
+                nine vector files byte-identical to events-exact-4's.
+final-10        ``make signoff`` from a clean clone of c419ff2 with build/
+                empty, 75 minutes: release 1.0 SIGNOFF PASS (28 checks) and
+                ECO 1 SIGNOFF OPEN on rtl alone (the same 27 registers in
+                cycle 166), bench 13 of 13 and gatesim 18 of 18 on the
+                vectors of the four placements, mutants with the same five
+                survivors, every own script passing on both databases, and
+                ``make signoff`` ending with status 0. final.odb, final.v and
+                final.def are byte-identical to final-9's on both databases,
+                and runs/signoff.csv was rewritten unchanged.
 ==============  ===============================================================
 
 4. Results

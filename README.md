@@ -18,7 +18,7 @@ flow/layout_boxes.tcl and flow/layout_picture.py generate it in `make final`.
 
 ## Status
 
-Release 1.0 is **signed off**, again in run final-9, and release 1.1 (ECO
+Release 1.0 is **signed off**, again in run final-10, and release 1.1 (ECO
 1, which adds event codes 13 and 14 to the counters) is built on its
 database and is **open on one tool item**: sign-off of the ECO database
 passes every check except rtl, whose random runs report registers of u_gmul
@@ -148,16 +148,23 @@ changed. The patched RTL, synthesized with the base's script, is the ECO
 configuration's netlist for `equiv`, and signoff/fgu_eco1.toml holds the
 frozen table with release 1.0's database as its start.
 
-Release 1.1 is built from commit fabc5dd, and commits eff3911 and 8a74bde
-build the same databases byte for byte. Run final-9 was `make signoff` from
+Release 1.1 is built from commit fabc5dd, and commits eff3911, 8a74bde and
+c419ff2 build the same databases byte for byte. Run final-10 was `make
+signoff` from a clean clone of c419ff2, whose `test=events` runs its
+directed cases at four placements of threads, registers and rows, with
+build/ empty (75 minutes): release 1.0 SIGNOFF PASS (28 checks), ECO 1
+SIGNOFF OPEN on rtl alone (bench 13 of 13, gatesim 18 of 18), every own
+script passing on both databases, final.odb, final.v and final.def
+byte-identical to final-9's on both, and runs/signoff.csv rewritten
+unchanged. CI passed with an empty HOME on a clean clone of c419ff2 (9
+minutes); the commits after c419ff2 change only documents. Run final-9 was `make signoff` from
 a clean clone of 8a74bde, whose patched model follows the bypass choice of
 specification section 4.2, with build/ empty (78 minutes): release 1.0
 SIGNOFF PASS (28 checks), ECO 1 SIGNOFF OPEN on rtl alone, every own script
 passing on both databases, final.odb, final.v and final.def byte-identical
 to final-8's on both, and runs/signoff.csv rewritten unchanged. CI passed
 with an empty HOME on clean clones of 8a74bde (10 minutes) and 196419b (9
-minutes), whose generator writes the same vectors byte for byte; the
-commits after 196419b change only documents. Run final-8 was `make signoff` from a clean
+minutes), whose generator writes the same vectors byte for byte. Run final-8 was `make signoff` from a clean
 clone of eff3911 with build/ empty (77 minutes), with the clone start-state
 simulation among the own scripts: release 1.0 SIGNOFF PASS, ECO 1 SIGNOFF
 OPEN on rtl alone, every own script passing on both databases, and
@@ -204,7 +211,7 @@ tool row, with `make check-gm-carry`, `make clone-list` and
 bars, nothing open) on the ECO database of final-6 passed 29 checks, the
 record check among them, and failed on rtl alone (runs/release_1_1_eco1.txt).
 
-| figure | release 1.0 (final-4) | release 1.1 (final-6 to final-9) |
+| figure | release 1.0 (final-4) | release 1.1 (final-6 to final-10) |
 |---|---|---|
 | setup at SS | +21.2 ps | +21.1 ps |
 | hold at FF | +9.6 ps | +9.7 ps |
