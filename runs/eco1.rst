@@ -207,6 +207,11 @@ final-10        ``make signoff`` from a clean clone of c419ff2 with build/
                 ``make signoff`` ending with status 0. final.odb, final.v and
                 final.def are byte-identical to final-9's on both databases,
                 and runs/signoff.csv was rewritten unchanged.
+rtl-retry-4     ``signoff run signoff/fgu_eco1.toml --only rtl`` on the ECO
+                database of final-10, with the same signoff 1.6d, in a later
+                session on 2026-12-21: the same 27 registers of ``u_gmul``
+                different in cycle 166, and the same 4 points left to the
+                random runs.
 ==============  ===============================================================
 
 4. Results
