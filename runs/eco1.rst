@@ -222,6 +222,11 @@ rtl-retry-6     The same command on the same database, with signoff 1.6d
                 2026-12-21, 104 s: the same 27 registers of ``u_gmul``
                 different in cycle 166, and the same 4 points left to the
                 random runs.
+rtl-retry-7     The same command on the same database, with signoff 1.6d
+                (installed 2026-12-20 10:52), in a fifth session on
+                2026-12-21, 130 s: the same 27 registers of ``u_gmul``
+                different in cycle 166, and the same 4 points left to the
+                random runs.
 ==============  ===============================================================
 
 4. Results
