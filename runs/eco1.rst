@@ -227,6 +227,11 @@ rtl-retry-7     The same command on the same database, with signoff 1.6d
                 2026-12-21, 130 s: the same 27 registers of ``u_gmul``
                 different in cycle 166, and the same 4 points left to the
                 random runs.
+rtl-retry-8     The same command on the same database, with signoff 1.6d
+                (installed 2026-12-20 10:52), in a sixth session on
+                2026-12-21, 153 s: the same 27 registers of ``u_gmul``
+                different in cycle 166, and the same 4 points left to the
+                random runs.
 ==============  ===============================================================
 
 4. Results
