@@ -237,6 +237,11 @@ rtl-retry-9     The same command on the same database, with signoff 1.6d
                 2026-12-21, 96 s: the same 27 registers of ``u_gmul``
                 different in cycle 166, and the same 4 points left to the
                 random runs.
+rtl-retry-10    The same command on the same database, with signoff 1.6d
+                (installed 2026-12-20 10:52), in an eighth session on
+                2026-12-21, 129 s: the same 27 registers of ``u_gmul``
+                different in cycle 166, and the same 4 points left to the
+                random runs.
 ==============  ===============================================================
 
 4. Results
