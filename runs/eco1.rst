@@ -242,6 +242,11 @@ rtl-retry-10    The same command on the same database, with signoff 1.6d
                 2026-12-21, 129 s: the same 27 registers of ``u_gmul``
                 different in cycle 166, and the same 4 points left to the
                 random runs.
+rtl-retry-11    The same command on the same database, with signoff 1.6d
+                (installed 2026-12-20 10:52), in a ninth session on
+                2026-12-21, 110 s: the same 27 registers of ``u_gmul``
+                different in cycle 166, and the same 4 points left to the
+                random runs.
 ==============  ===============================================================
 
 4. Results
