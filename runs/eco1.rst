@@ -247,6 +247,19 @@ rtl-retry-11    The same command on the same database, with signoff 1.6d
                 2026-12-21, 110 s: the same 27 registers of ``u_gmul``
                 different in cycle 166, and the same 4 points left to the
                 random runs.
+final-11        ``make signoff`` from a clean clone of 16e3c7b with build/
+                empty, on a new machine whose signoff 1.6d was installed
+                2026-12-21 10:44, 82 minutes: release 1.0 SIGNOFF PASS (28
+                checks) and ECO 1 SIGNOFF OPEN on rtl alone (the same 27
+                registers of ``u_gmul`` in cycle 166, the same 4 points
+                left to the random runs), bench 13 of 13, gatesim 18 of 18,
+                frozen 6 of 6 (32 cells added, 0 moved, 105 nets
+                rerouted), every own script passing on both databases, and
+                ``make signoff`` ending with status 0. runs/signoff.csv was
+                rewritten unchanged. The sha256 sums of final.odb, final.v
+                and final.def of both databases are in
+                runs/final_11_sha256.txt, so that a later rebuild can be
+                compared byte for byte.
 ==============  ===============================================================
 
 4. Results

@@ -67,3 +67,5 @@ final-9,sign-off,sign-off,21.2,0.0,9.6,none,0,4935.6,38784,eco1.rst
 final-9-eco1,sign-off,sign-off,21.1,0.0,9.7,none,0,4939.9,38814,eco1.rst
 final-10,sign-off,sign-off,21.2,0.0,9.6,none,0,4935.6,38784,eco1.rst
 final-10-eco1,sign-off,sign-off,21.1,0.0,9.7,none,0,4939.9,38814,eco1.rst
+final-11,sign-off,sign-off,21.2,0.0,9.6,none,0,4935.6,38784,eco1.rst
+final-11-eco1,sign-off,sign-off,21.1,0.0,9.7,none,0,4939.9,38814,eco1.rst

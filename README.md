@@ -18,7 +18,7 @@ flow/layout_boxes.tcl and flow/layout_picture.py generate it in `make final`.
 
 ## Status
 
-Release 1.0 is **signed off**, again in run final-10, and release 1.1 (ECO
+Release 1.0 is **signed off**, again in run final-11, and release 1.1 (ECO
 1, which adds event codes 13 and 14 to the counters) is built on its
 database and is **open on one tool item**: sign-off of the ECO database
 passes every check except rtl, whose random runs report registers of u_gmul
@@ -149,7 +149,14 @@ configuration's netlist for `equiv`, and signoff/fgu_eco1.toml holds the
 frozen table with release 1.0's database as its start.
 
 Release 1.1 is built from commit fabc5dd, and commits eff3911, 8a74bde and
-c419ff2 build the same databases byte for byte. Run final-10 was `make
+c419ff2 build the same databases byte for byte. Run final-11 was `make
+signoff` from a clean clone of 16e3c7b with build/ empty on a new machine
+(82 minutes): release 1.0 SIGNOFF PASS (28 checks), ECO 1 SIGNOFF OPEN on
+rtl alone, every own script passing on both databases, the same sign-off
+figures (runs/signoff.csv rewritten unchanged), and the sha256 sums of
+both databases' final.odb, final.v and final.def written to
+runs/final_11_sha256.txt; final-10's databases were not kept, so the
+byte comparison starts from this run. Run final-10 was `make
 signoff` from a clean clone of c419ff2, whose `test=events` runs its
 directed cases at four placements of threads, registers and rows, with
 build/ empty (75 minutes): release 1.0 SIGNOFF PASS (28 checks), ECO 1
@@ -204,14 +211,15 @@ apart from their originals the x2 distance pair no longer sums as in the
 RTL and 23 x2 registers change, two of them among those that the check
 names; started equal, the pair sums as in the RTL. Whether the check's random runs start the clones apart was not
 tested, since the check keeps no repeat command. Run again with the same
-signoff 1.6d on 2026-12-21 (runs eco1-rtl-retry and rtl-retry-2 to rtl-retry-11), the
+signoff 1.6d on 2026-12-21 (runs eco1-rtl-retry and rtl-retry-2 to rtl-retry-11, and
+final-11 on a new installation of it), the
 check reported the same 27 registers in cycle 166. The item stands open in signoff/pending as a
 tool row, with `make check-gm-carry`, `make clone-list` and
 `make check-clone-start` in its place, so release 1.1 is not signed off. Its release run (`make eco1-release`, the release
 bars, nothing open) on the ECO database of final-6 passed 29 checks, the
 record check among them, and failed on rtl alone (runs/release_1_1_eco1.txt).
 
-| figure | release 1.0 (final-4) | release 1.1 (final-6 to final-10) |
+| figure | release 1.0 (final-4) | release 1.1 (final-6 to final-11) |
 |---|---|---|
 | setup at SS | +21.2 ps | +21.1 ps |
 | hold at FF | +9.6 ps | +9.7 ps |
