@@ -260,6 +260,13 @@ final-11        ``make signoff`` from a clean clone of 16e3c7b with build/
                 and final.def of both databases are in
                 runs/final_11_sha256.txt, so that a later rebuild can be
                 compared byte for byte.
+rtl-retry-12    ``signoff run signoff/fgu_eco1.toml --only rtl`` on final-11's
+                ECO database (final.odb sha256 as in
+                runs/final_11_sha256.txt), with the same installation of
+                signoff 1.6d, in a second session on that machine on
+                2026-12-21, 130 s: the same 27 registers of ``u_gmul``
+                different in cycle 166, and the same 4 points left to the
+                random runs.
 ==============  ===============================================================
 
 4. Results

@@ -212,7 +212,7 @@ RTL and 23 x2 registers change, two of them among those that the check
 names; started equal, the pair sums as in the RTL. Whether the check's random runs start the clones apart was not
 tested, since the check keeps no repeat command. Run again with the same
 signoff 1.6d on 2026-12-21 (runs eco1-rtl-retry and rtl-retry-2 to rtl-retry-11, and
-final-11 on a new installation of it), the
+final-11 and rtl-retry-12 on a new installation of it), the
 check reported the same 27 registers in cycle 166. The item stands open in signoff/pending as a
 tool row, with `make check-gm-carry`, `make clone-list` and
 `make check-clone-start` in its place, so release 1.1 is not signed off. Its release run (`make eco1-release`, the release
