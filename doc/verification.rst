@@ -553,21 +553,19 @@ exactly that amount.
 6.2 Run ``test=events``
 -----------------------
 
-The patched bench has a ninth run, ``test=events`` (8685 cycles). The
-directed cases below run at four placements of threads, registers and rows.
-At the first, each case runs alone and all four counters are read once its
+The patched bench has a ninth run, ``test=events`` (22358 cycles). The
+directed cases below and the core reset case run at four placements of
+threads, registers and rows. At every placement each case runs alone, with
+its codes selected before it starts, and all four counters are read once its
 events have stopped. Counters 0 and 2 count one source code and counters 1
-and 3 the other, swapped from case to case. At the other three, the threads
-of every case turn by 1, 2 and 3, its working registers (18 to 31) turn
-among themselves by 5, 0 and 9 while the constants it reads (0 to 17) stay,
-and each case starts 2, 3 and 4 rows after the last one ends. There the
-codes stay selected through the placement (``evsel`` 0xDEDE, 0xEDED and
-0xDEDE), each case waits for its events to stop, and the counters are read
-once at the end of the placement, 37 code 13 and 4 code 14 events each:
-reading them after every case would take about 5000 rows of ring traffic
-for each placement. At every placement the generator refuses a case whose
-model count differs from the count that the case was built for. The cases,
-with the counts of codes 13 and 14 at each placement, are as follows.
+and 3 the other, swapped from case to case. At the first placement the cases
+run as written and each starts 1 row after the last one ends. At the other
+three, the threads of every case turn by 1, 2 and 3, its working registers
+(18 to 31) turn among themselves by 5, 0 and 9 while the constants it reads
+(0 to 17) stay, and each case starts 2, 3 and 4 rows after the last one
+ends. At every placement the generator refuses a case whose model count
+differs from the count that the case was built for. The cases, with the
+counts of codes 13 and 14 at each placement, are as follows.
 
 ==================================================================  ========  ========
 Case                                                                Code 13   Code 14
@@ -596,10 +594,10 @@ Disabled GM producer (never chosen) and disabled GM reader          1         0
 (counted)
 ==================================================================  ========  ========
 
-The core reset case runs once, at the first placement: source events in
-flight when ``rst_n`` falls are dropped, the first pick, at E2, reads the
-first load after the reset from LW2, and the next pick reads its GA result
-(one event of each code).
+The core reset case ends each placement, with its thread and registers
+turned as the cases' are: source events in flight when ``rst_n`` falls are
+dropped, the first pick, at E2, reads the first load after the reset from
+LW2, and the next pick reads its GA result (one event of each code).
 
 Two more phases follow. Operations across the fall of the counter clear each
 read their thread's result from distance 4 and the load of their own row,
@@ -653,6 +651,26 @@ end of the second placement (the wrong model expected 0x3C, the RTL gave
 passed bench (13 of 13), coverage, mutants and gatesim (18 of 18) on these
 vectors in the ECO configuration's whole sign-off run.
 
+The counters were then read after every case at all four placements, and the
+core reset case ran at each of them (section 6.2, run events-read-1,
+``--only lock,design,bench,coverage,mutants,gatesim``). Only the vectors of
+``test=events`` changed, from 8685 to 22358 cycles and from 181 to 538 ring
+responses; the patched testbench holds 32768 vector words, where it held
+16384, and fails vectors that fill them without an end word. All nine runs
+passed on the patched RTL, all 18 items of ``gatesim`` passed on both
+netlists, and coverage (99.8% and 99.7%) and mutants (27 of 30 and 18 of 20,
+the same five survivors) did not change. A wrong copy of the generator that
+counts one code 13 event of the FA producer case in the GA producer case
+instead, at the three later placements only, failed ``test=events`` at row
+5676, the read after the GA producer case of the second placement (expected
+8, the RTL gave 7); the same wrong copy of the generator before this change,
+which read those placements at their ends, wrote vectors byte-identical to
+the right ones, which passed (run model-bad-7, on a bench built by
+``check-bench-end-bad`` from the same testbench and RTL, which passed both
+right vector files). ``make -f eco/eco1/checks.mk check-bench-end-bad``
+builds that bench, passes ``test=loads`` on it, and fails 32768 words of
+``test=pipes`` vectors with no end word at load (run bench-end-1).
+
 Built against the release 1.0 RTL, which counts nothing under codes 13 and
 14, the patched bench failed ``test=events`` at its first read
 (``ring response of row 412: expected 22400000006 (data up to 00000006) got
@@ -680,12 +698,9 @@ patched RTL (run bad-8, runs/eco1.rst).
 ---------------
 
 The model decides whether a killed FA or FM producer would trap only when it
-knows every operand the producer reads. Over the nine runs (run
-model-count-2) it decides 413 such producers (51 of them trap) and leaves 20
-undecided, none of which leaves an event open; in a later test one may, and
-its read is then judged as a range. At the three later placements of
-section 6.2 the counters are read only at the end of each placement, so a
-wrong count in one case there could be hidden by an opposite one in another
-case of the same placement. The core reset case and the clear phase run at
-one placement, and code 14 is counted only in ``test=ring`` and
-``test=events``.
+knows every operand the producer reads. Over the nine runs it decides 413
+such producers (51 of them trap) and leaves 20 undecided, none of which
+leaves an event open (run model-count-2, and run model-count-3 on the
+vectors of events-read-1); in a later test one may, and its read is then
+judged as a range. The clear phase runs at one placement, and code 14 is
+counted only in ``test=ring`` and ``test=events``.

@@ -267,6 +267,38 @@ rtl-retry-12    ``signoff run signoff/fgu_eco1.toml --only rtl`` on final-11's
                 2026-12-21, 130 s: the same 27 registers of ``u_gmul``
                 different in cycle 166, and the same 4 points left to the
                 random runs.
+rtl-retry-13    The same command on the same database, with the same
+                installation of signoff 1.6d, in a third session on that
+                machine on 2026-12-21, 138 s: the same 27 registers of
+                ``u_gmul`` different in cycle 166, and the same 4 points
+                left to the random runs.
+events-read-1   the counters of ``test=events`` read after every case at all
+                four placements, and the core reset case at each placement
+                (22358 cycles and 538 ring responses, from 8685 and 181; the
+                other eight vector files byte-identical); the patched
+                testbench holds 32768 vector words and fails vectors that
+                fill them without an end word. ``--only
+                lock,design,bench,coverage,mutants,gatesim`` on final-11's
+                ECO database: all passed, bench 13 of 13, coverage 99.8%
+                lines and 99.7% branches, gatesim 18 of 18, mutants 27 of
+                30 and 18 of 20 with the same five survivors.
+bench-end-1     ``make -f eco/eco1/checks.mk check-bench-end-bad``: its own
+                Verilator build of the patched testbench and RTL passed
+                ``test=loads`` and failed 32768 words of ``test=pipes``
+                vectors with no end word at load ("vectors of test
+                end_filled have no end word within 32768 words").
+model-bad-7     a wrong copy of the generator that counts one code 13 event
+                of the FA producer case in the GA producer case, at the three
+                later placements only, on the bench of bench-end-1: the
+                new generator's vectors failed ``test=events`` at row 5676,
+                the read after the GA producer case of the second placement
+                (expected 8, got 7); the same wrong copy of the generator
+                of events-exact-4 wrote vectors byte-identical to its right
+                ones, which passed. Both right vector files passed.
+model-count-3   the instrument of model-count-2 on the generator of
+                events-read-1: no event open in the nine runs, 413 killed
+                FA and FM producers decided (51 trap), 20 undecided, and the
+                nine vector files byte-identical to events-read-1's.
 ==============  ===============================================================
 
 4. Results

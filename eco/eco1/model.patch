@@ -13,7 +13,15 @@ diff -ru a/model/Makefile b/model/Makefile
 diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
 --- a/model/fgu_gen.c
 +++ b/model/fgu_gen.c
-@@ -22,6 +22,7 @@
+@@ -15,13 +15,14 @@
+ // Sizes and timing
+ // ============================================================================
+ 
+-#define MAX_ROWS        12000
++#define MAX_ROWS        32000
+ #define MAX_RING        1200
+ #define MAX_LOADS       256
+ #define THREADS         4
  #define REGISTERS       32
  #define DEPTH           9
  #define KILL_SPAN       9
@@ -69,6 +77,15 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      unsigned flags, fcc;
      uint64_t result;
      int      store;
+@@ -110,7 +131,7 @@
+     uint64_t data;
+ } lsu_load;
+ 
+-#define MAX_CHANGES 128
++#define MAX_CHANGES 512
+ 
+ // Every change of one ring register as seen from clk. The value is certain
+ // before from and after to, and either value may be seen in between.
 @@ -122,6 +143,7 @@
  
  typedef struct {
@@ -643,7 +660,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      int start;
  
      power_up(g);
-@@ -2904,6 +3183,479 @@
+@@ -2904,6 +3183,455 @@
  }
  
  // ============================================================================
@@ -702,25 +719,22 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
 +// Placement of the directed cases: threads turn by `turn` and the working
 +// registers 18 to 31 by `shift` among themselves; the constants 0 to 17
 +// stay. A case starts `delay` rows after the last one ends. The counts of a
-+// case do not depend on its placement. At the first placement every case
-+// selects its codes and reads the counters. The ring would need about 5000
-+// rows for each further placement read that way, so there the codes stay
-+// selected, each case's count is held to the model's, and the counters are
-+// read once at the end of the placement.
++// case do not depend on its placement. At every placement each case selects
++// its codes and reads the counters, so a wrong count in one case cannot be
++// hidden by an opposite one in another.
 +typedef struct {
-+    int turn, shift, delay, batched;
++    int turn, shift, delay;
 +} events_placement;
 +
 +static const events_placement events_placements[] = {
-+    { 0, 0, 1, 0 }, { 1, 5, 2, 1 }, { 2, 0, 3, 1 }, { 3, 9, 4, 1 }
++    { 0, 0, 1 }, { 1, 5, 2 }, { 2, 0, 3 }, { 3, 9, 4 }
 +};
 +static const char *const events_placement_notes[] = {
 +    "directed cases, first placement", "directed cases, threads turned by 1, registers by 5, 2 rows apart",
 +    "directed cases, threads turned by 2, 3 rows apart", "directed cases, threads turned by 3, registers by 9, 4 rows apart"
 +};
 +
-+static events_placement events_place = { 0, 0, 1, 0 };
-+static int              events_pipe_total, events_load_total;
++static events_placement events_place = { 0, 0, 1 };
 +
 +static int events_register(int r)
 +{
@@ -742,29 +756,13 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
 +        placed[i].rs2 = events_register(items[i].rs2);
 +        placed[i].rd = events_register(items[i].rd);
 +    }
-+    if (!events_place.batched)
-+        events_select(g, event_selects[index & 1]);
++    events_select(g, event_selects[index & 1]);
 +    for (int k = 0; k < 4; k++)
 +        before[k] = g->count_low[k];
 +    note(g, text);
 +    place_case(g, g->row + events_place.delay, placed, count);
 +    run_plan(g);
-+    if (!events_place.batched) {
-+        events_read(g, text, before, pipe_count, load_count);
-+        return;
-+    }
-+    idle(g, 12);
-+    for (int k = 0; k < 4; k++) {
-+        unsigned code = (g->evsel >> (4 * k)) & 15;
-+        int wanted = code == EVENT_PIPE_RESULT ? pipe_count : load_count;
-+
-+        if (g->count_low[k] != g->count_high[k] || g->count_low[k] - before[k] != (uint64_t)wanted)
-+            fail(g, "%s: counter %d (code %u) counts %llu to %llu, the case gives %d", text, k, code,
-+                 (unsigned long long)(g->count_low[k] - before[k]),
-+                 (unsigned long long)(g->count_high[k] - before[k]), wanted);
-+    }
-+    events_pipe_total += pipe_count;
-+    events_load_total += load_count;
++    events_read(g, text, before, pipe_count, load_count);
 +}
 +
 +// One producer of each pipe, read at every distance from its use latency
@@ -945,37 +943,40 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
 +{
 +    const char *text = "core reset with events in flight, first pick and load at E2";
 +    uint64_t none[4] = { 0, 0, 0, 0 };
++    int t = events_place.turn % THREADS, w0 = events_register(E_W0), w1 = events_register(E_W1);
++    int w2 = events_register(E_W2), q0 = events_register(E_Q0), q1 = events_register(E_Q1);
++    int q2 = events_register(E_Q2), q3 = events_register(E_Q3);
 +    int first;
 +
 +    events_select(g, event_selects[(*index)++ & 1]);
 +    note(g, text);
-+    pick(g, 0, FGU_OP_FOR, REG_ONE, REG_ONE, E_W0, 0);
++    pick(g, t, FGU_OP_FOR, REG_ONE, REG_ONE, w0, 0);
 +    step(g);
-+    load(g, 0, E_W1, DOUBLE_ONE);
-+    pick(g, 0, FGU_OP_FXOR, REG_K1, REG_K2, E_Q0, 0);
++    load(g, t, w1, DOUBLE_ONE);
++    pick(g, t, FGU_OP_FXOR, REG_K1, REG_K2, q0, 0);
 +    step(g);
-+    pick(g, 0, FGU_OP_FXOR, E_W0, E_W1, E_Q1, 0);
++    pick(g, t, FGU_OP_FXOR, w0, w1, q1, 0);
 +    step(g);
-+    if (g->load_row[0][E_W1] != g->row - 1)
++    if (g->load_row[t][w1] != g->row - 1)
 +        fail(g, "load before the core reset not accepted");
 +
 +    // One row low, then the rows that end at E0 and E1
 +    g->rst_n = 0;
-+    pick(g, 0, FGU_OP_FXOR, E_W0, E_Q1, E_Q2, 0);
++    pick(g, t, FGU_OP_FXOR, w0, q1, q2, 0);
 +    step(g);
 +    g->rst_n = 1;
-+    pick(g, 0, FGU_OP_STORE, 0, 0, E_W0, 0);
++    pick(g, t, FGU_OP_STORE, 0, 0, w0, 0);
 +    step(g);
-+    load(g, 0, E_W2, DOUBLE_ONE);
-+    pick(g, 0, FGU_OP_FXOR, E_Q1, E_W0, E_Q2, 0);
++    load(g, t, w2, DOUBLE_ONE);
++    pick(g, t, FGU_OP_FXOR, q1, w0, q2, 0);
 +    step(g);
 +
 +    first = g->row;
-+    pick(g, 0, FGU_OP_FXOR, E_W2, E_W0, E_Q2, 0);
++    pick(g, t, FGU_OP_FXOR, w2, w0, q2, 0);
 +    step(g);
-+    pick(g, 0, FGU_OP_FXOR, E_Q2, REG_K1, E_Q3, 0);
++    pick(g, t, FGU_OP_FXOR, q2, REG_K1, q3, 0);
 +    step(g);
-+    if (first != g->core_release_row || g->load_row[0][E_W2] != first)
++    if (first != g->core_release_row || g->load_row[t][w2] != first)
 +        fail(g, "first pick and load after the core reset out of step");
 +    events_read(g, text, none, 1, 1);
 +}
@@ -1071,26 +1072,18 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
 +    traps_load(g);
 +    events_select(g, event_selects[0]);
 +
-+    // The directed cases at four placements of threads, registers and rows
++    // The directed cases and the core reset case at four placements of
++    // threads, registers and rows
 +    for (int p = 0; p < COUNT_OF(events_placements); p++) {
-+        uint64_t start[4];
-+
 +        events_place = events_placements[p];
-+        events_pipe_total = events_load_total = 0;
-+        if (events_place.batched)
-+            events_select(g, event_selects[p & 1]);
-+        for (int k = 0; k < 4; k++)
-+            start[k] = g->count_low[k];
 +        note(g, events_placement_notes[p]);
 +        events_distances(g, &index);
 +        events_operands(g, &index);
 +        events_kills(g, &index);
 +        events_disabled(g, &index);
-+        if (events_place.batched)
-+            events_read(g, events_placement_notes[p], start, events_pipe_total, events_load_total);
++        events_core_reset(g, &index);
 +    }
 +    events_place = events_placements[0];
-+    events_core_reset(g, &index);
 +    events_counter_clear(g);
 +
 +    // Random traffic with traps and reads of LW2, read in mid-traffic too.
@@ -1123,7 +1116,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  // Main
  // ============================================================================
  
-@@ -2917,7 +3669,7 @@
+@@ -2917,7 +3645,7 @@
      } tests[] = {
          { "pipes", test_pipes },   { "bypass", test_bypass }, { "loads", test_loads },
          { "traps", test_traps },   { "config", test_config }, { "ring", test_ring },
