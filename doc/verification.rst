@@ -692,7 +692,8 @@ the four-state and white-box runs of the patched RTL, and all passed. Run
 final-8 also ran the GM clone start-state simulation (section 4.3) on the
 ECO netlist, where it passed, and ``make -k -f eco/eco1/checks.mk
 checks-bad`` then caught every bad input on the ECO database and the
-patched RTL (run bad-8, runs/eco1.rst).
+patched RTL (run bad-8, runs/eco1.rst), as it did again with the end-word
+case added (run bad-12, on the databases of final-12).
 
 6.4 Open points
 ---------------
