@@ -553,7 +553,7 @@ exactly that amount.
 6.2 Run ``test=events``
 -----------------------
 
-The patched bench has a ninth run, ``test=events`` (22358 cycles). The
+The patched bench has a ninth run, ``test=events`` (23379 cycles). The
 directed cases below and the core reset case run at four placements of
 threads, registers and rows. At every placement each case runs alone, with
 its codes selected before it starts, and all four counters are read once its
@@ -601,12 +601,17 @@ LW2, and the next pick reads its GA result (one event of each code).
 
 Two more phases follow. Operations across the fall of the counter clear each
 read their thread's result from distance 4 and the load of their own row,
-with the counters on codes 13, 2, 14 and 4. The row in which the clear falls
-in ``clk`` is known only to about 13 rows, so the counts are ranges, and the
-testbench checks that the code 13 count exceeds the code 2 count, and the
-code 14 count the code 4 count, by exactly one. Random traffic with traps
-and reads of LW2 is then read in mid-traffic and exactly. The ring test of
-the patched bench also reads codes 13 and 14 in its third counter phase.
+with codes 13, 2, 14 and 4 on the four counters. The row in which the clear
+falls in ``clk`` is known only to about 13 rows, so the counts are ranges,
+and the testbench checks that the code 13 count exceeds the code 2 count,
+and the code 14 count the code 4 count, by exactly one. This phase runs at
+the four placements: at the first the codes are on counters 0 to 3 in that
+order, at the others on counters turned by 1, 2 and 3, so each of the four
+codes is counted across the clear on each counter; the threads and
+registers turn as the cases' do, and the clear is written 0 to 3 rows later
+in the stream. Random traffic with traps and reads of LW2 is then read in
+mid-traffic and exactly. The ring test of the patched bench also reads codes
+13 and 14 in its third counter phase.
 
 6.3 Results
 -----------
@@ -671,6 +676,20 @@ right vector files). ``make -f eco/eco1/checks.mk check-bench-end-bad``
 builds that bench, passes ``test=loads`` on it, and fails 32768 words of
 ``test=pipes`` vectors with no end word at load (run bench-end-1).
 
+The counter clear phase then ran at all four placements, its codes on
+counters turned by the placement (section 6.2, run events-clear-1,
+``--only lock,design,bench,coverage,mutants,gatesim``). Only the vectors of
+``test=events`` changed, from 22358 to 23379 cycles and from 538 to 565
+ring responses. All nine runs passed on the patched RTL, all 18 items of
+``gatesim`` passed on both netlists, and coverage (99.8% and 99.7%) and
+mutants (27 of 30 and 18 of 20, the same five survivors) did not change. A
+wrong copy of the generator that relates each source code's read to
+counters 1 and 3 at every placement, as at the first, failed
+``test=events`` at row 22327, in the clear phase of the third placement
+(counter 2 read as counter 1 plus 0, expected plus 1), and the right vectors
+passed on the same bench (run model-bad-8), which shows that the testbench
+compares the reads of the turned counters.
+
 Built against the release 1.0 RTL, which counts nothing under codes 13 and
 14, the patched bench failed ``test=events`` at its first read
 (``ring response of row 412: expected 22400000006 (data up to 00000006) got
@@ -701,7 +720,7 @@ case added (run bad-12, on the databases of final-12).
 The model decides whether a killed FA or FM producer would trap only when it
 knows every operand the producer reads. Over the nine runs it decides 413
 such producers (51 of them trap) and leaves 20 undecided, none of which
-leaves an event open (run model-count-2, and run model-count-3 on the
-vectors of events-read-1); in a later test one may, and its read is then
-judged as a range. The clear phase runs at one placement, and code 14 is
-counted only in ``test=ring`` and ``test=events``.
+leaves an event open (run model-count-2, and runs model-count-3 and
+model-count-4 on the vectors of events-read-1 and events-clear-1); in a
+later test one may, and its read is then judged as a range. Code 14 is counted only in ``test=ring`` and
+``test=events``.

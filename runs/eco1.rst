@@ -319,6 +319,34 @@ bad-12          ``make -k -f eco/eco1/checks.mk checks-bad`` in final-12's
                 tree, 325 s: status 0, every bad input caught on the ECO
                 database and the patched sources, the vectors without an end
                 word (check-bench-end-bad) among them.
+rtl-retry-14    ``signoff run signoff/fgu_eco1.toml --only rtl`` on
+                final-12's ECO database (byte-identical to final-11's), with
+                the same installation of signoff 1.6d, in a fourth session
+                on that machine on 2026-12-21, 125 s: the same 27 registers
+                of ``u_gmul`` different in cycle 166, and the same 4 points
+                left to the random runs.
+events-clear-1  the counter clear phase of ``test=events`` at all four
+                placements, its codes on counters turned by 0 to 3 so that
+                each code is counted across the clear on each counter, its
+                threads and registers turned as the cases' are, the clear
+                written 0 to 3 rows later (23379 cycles and 565 ring
+                responses, from 22358 and 538; the other eight vector files
+                byte-identical). ``--only
+                lock,design,bench,coverage,mutants,gatesim`` on final-11's
+                ECO database: all passed, bench 13 of 13, coverage 99.8%
+                lines and 99.7% branches, gatesim 18 of 18, mutants 27 of
+                30 and 18 of 20 with the same five survivors.
+model-bad-8     a wrong copy of the generator of events-clear-1 that relates
+                each source code's read to counters 1 and 3 at every
+                placement, as at the first, on the bench of bench-end-1:
+                its vectors failed ``test=events`` at row 22327, the clear
+                phase of the third placement ("counter 2 is counter 1 plus
+                0, expected plus 1"); the right vectors passed (23379
+                cycles, 565 ring responses).
+model-count-4   the instrument of model-count-2 on the generator of
+                events-clear-1: no event open in the nine runs, 413 killed
+                FA and FM producers decided (51 trap), 20 undecided, and the
+                nine vector files byte-identical to events-clear-1's.
 ==============  ===============================================================
 
 4. Results

@@ -660,7 +660,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
      int start;
  
      power_up(g);
-@@ -2904,6 +3183,455 @@
+@@ -2904,6 +3183,478 @@
  }
  
  // ============================================================================
@@ -732,6 +732,13 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
 +static const char *const events_placement_notes[] = {
 +    "directed cases, first placement", "directed cases, threads turned by 1, registers by 5, 2 rows apart",
 +    "directed cases, threads turned by 2, 3 rows apart", "directed cases, threads turned by 3, registers by 9, 4 rows apart"
++};
++
++static const char *const events_clear_notes[] = {
++    "operations across the fall of the counter clear, first placement",
++    "operations across the fall of the counter clear, codes on counters turned by 1",
++    "operations across the fall of the counter clear, codes on counters turned by 2",
++    "operations across the fall of the counter clear, codes on counters turned by 3"
 +};
 +
 +static events_placement events_place = { 0, 0, 1 };
@@ -1009,27 +1016,38 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
 +// thread's last result at distance 4 and the load of its row. The row in
 +// which the clear falls is not known, but the source codes count one row
 +// later than the acceptance codes, so they must lead them by exactly one.
-+static void events_counter_clear(gen *g)
++// At placement p the four codes sit on counters turned by p, so each code is
++// counted on each counter across the clear over the four placements; the
++// threads turn and the registers shift with the placement, and the clear
++// falls p rows later in the stream.
++static void events_counter_clear(gen *g, int p)
 +{
-+    unsigned selects = (EVENT_GA << 12) | (EVENT_LOAD_RETURN << 8) | (EVENT_ACCEPTED << 4) | EVENT_PIPE_RESULT;
-+    int first_fall = 0, last_fall = 0, stop = MAX_ROWS, start, count, last;
++    static const unsigned codes[4] = { EVENT_PIPE_RESULT, EVENT_ACCEPTED, EVENT_LOAD_RETURN, EVENT_GA };
++    int counter[4], first_fall = 0, last_fall = 0, stop = MAX_ROWS, start, count, last;
++    unsigned selects = 0;
 +    const config_view *view = &g->view_ctrl;
++    int w0 = events_register(E_W0);
 +
++    for (int c = 0; c < 4; c++) {
++        counter[c] = (c + p) % 4;
++        selects |= codes[c] << (4 * counter[c]);
++    }
 +    events_select(g, selects);
 +    ring_write(g, ADDR_CTRL, CTRL_CLEAR);
 +    ring_settle(g);
-+    note(g, "operations across the fall of the counter clear");
++    note(g, events_clear_notes[p]);
 +
 +    start = g->row;
-+    load(g, (start + 1) % THREADS, 21, DOUBLE_ONE);
++    load(g, (start + 1 + events_place.turn) % THREADS, events_register(21), DOUBLE_ONE);
 +    step(g);
 +    for (int i = 1; g->row < stop; i++) {
-+        int n = g->row, t = n % THREADS, loaded = 20 + (i % 6);
++        int n = g->row, t = (n + events_place.turn) % THREADS, loaded = events_register(20 + (i % 6));
 +
-+        pick(g, t, FGU_OP_FXOR, E_W0, loaded, E_W0, 0);
++        pick(g, t, FGU_OP_FXOR, w0, loaded, w0, 0);
 +        if (g->row + 1 < stop)
-+            load(g, (n + 1) % THREADS, 20 + ((i + 1) % 6), 0x3FF0000000000000ULL | (uint64_t)i);
-+        if (i == 12) {
++            load(g, (n + 1 + events_place.turn) % THREADS, events_register(20 + ((i + 1) % 6)),
++                 0x3FF0000000000000ULL | (uint64_t)i);
++        if (i == 12 + p) {
 +            ring_write(g, ADDR_CTRL, 0);
 +            first_fall = view->from[view->count - 1] - VIEW_MARGIN;
 +            last_fall = view->to[view->count - 1] + VIEW_MARGIN + 1;
@@ -1047,14 +1065,14 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
 +    // Each source count is read after the acceptance count it is held to
 +    idle(g, COUNTER_SETTLE);
 +    count = g->ring_count;
-+    ring_read(g, 6);
-+    ring_read(g, 4);
-+    ring_read(g, 10);
-+    ring_read(g, 8);
-+    g->ring[count + 1].relate = 2;
++    ring_read(g, 4 + 2 * counter[1]);
++    ring_read(g, 4 + 2 * counter[0]);
++    ring_read(g, 4 + 2 * counter[3]);
++    ring_read(g, 4 + 2 * counter[2]);
++    g->ring[count + 1].relate = counter[1] + 1;
 +    g->ring[count + 1].difference =
 +        event_difference(g, EVENT_PIPE_RESULT, EVENT_ACCEPTED, first_fall, last_fall, last);
-+    g->ring[count + 3].relate = 4;
++    g->ring[count + 3].relate = counter[3] + 1;
 +    g->ring[count + 3].difference = event_difference(g, EVENT_LOAD_RETURN, EVENT_GA, first_fall, last_fall, last);
 +    if (g->ring[count + 1].difference != 1 || g->ring[count + 3].difference != 1)
 +        fail(g, "source codes lead by %d and %d", g->ring[count + 1].difference, g->ring[count + 3].difference);
@@ -1083,8 +1101,13 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
 +        events_disabled(g, &index);
 +        events_core_reset(g, &index);
 +    }
++
++    // The counter clear at the four placements
++    for (int p = 0; p < COUNT_OF(events_placements); p++) {
++        events_place = events_placements[p];
++        events_counter_clear(g, p);
++    }
 +    events_place = events_placements[0];
-+    events_counter_clear(g);
 +
 +    // Random traffic with traps and reads of LW2, read in mid-traffic too.
 +    // The clear first returns the counts of the last case to exact values.
@@ -1116,7 +1139,7 @@ diff -ru a/model/fgu_gen.c b/model/fgu_gen.c
  // Main
  // ============================================================================
  
-@@ -2917,7 +3645,7 @@
+@@ -2917,7 +3668,7 @@
      } tests[] = {
          { "pipes", test_pipes },   { "bypass", test_bypass }, { "loads", test_loads },
          { "traps", test_traps },   { "config", test_config }, { "ring", test_ring },

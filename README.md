@@ -223,7 +223,7 @@ RTL and 23 x2 registers change, two of them among those that the check
 names; started equal, the pair sums as in the RTL. Whether the check's random runs start the clones apart was not
 tested, since the check keeps no repeat command. Run again with the same
 signoff 1.6d on 2026-12-21 (runs eco1-rtl-retry and rtl-retry-2 to rtl-retry-11, and
-final-11, rtl-retry-12 and rtl-retry-13 on a new installation of it), the
+final-11, rtl-retry-12 to rtl-retry-14 on a new installation of it), the
 check reported the same 27 registers in cycle 166. The item stands open in signoff/pending as a
 tool row, with `make check-gm-carry`, `make clone-list` and
 `make check-clone-start` in its place, so release 1.1 is not signed off. Its release run (`make eco1-release`, the release
@@ -246,15 +246,19 @@ follows the bypass choice of specification section 4.2: a producer read
 inside its use latency gives no source, and a killed FA or FM producer that
 would trap leaves the choice at its trap age, which the model decides
 where it knows the values that producer reads (no event of the nine runs
-is left open, runs model-count-2 and model-count-3). Its directed cases
-and the core reset case run at four placements of threads, registers and
-rows, and the counters are read after every case. Run events-read-1 passed
-bench, coverage, mutants and gatesim with that model and those reads.
+is left open, runs model-count-2 to model-count-4). Its directed cases,
+the core reset case and the counter clear phase run at four placements of
+threads, registers and rows, the clear phase with its codes on counters
+turned by the placement, and the counters are read after every case. Runs
+events-read-1 and events-clear-1 passed bench, coverage, mutants and
+gatesim with that model and those reads.
 Three wrong copies of the model failed on the earlier vectors (run
 model-bad-6), and a fourth, which moves one count from one case to another,
 failed on these vectors, while the earlier reads at the end of each
-placement could not see it (run model-bad-7; doc/verification.rst,
-section 6).
+placement could not see it (run model-bad-7). A fifth, which relates the
+clear phase's reads to the first placement's counters at every placement,
+failed in the clear phase of the third placement (run model-bad-8;
+doc/verification.rst, section 6).
 
 The views of release 1.1 are written by `make eco1` into
 build/fgu_eco1/views/, with the same files as release 1.0. The LEF and SDC
