@@ -688,7 +688,9 @@ counters 1 and 3 at every placement, as at the first, failed
 ``test=events`` at row 22327, in the clear phase of the third placement
 (counter 2 read as counter 1 plus 0, expected plus 1), and the right vectors
 passed on the same bench (run model-bad-8), which shows that the testbench
-compares the reads of the turned counters.
+compares the reads of the turned counters. The clean ``make signoff`` of run
+final-13 then passed bench (13 of 13), coverage, mutants and gatesim (18 of
+18) on these vectors in the ECO configuration's whole sign-off run.
 
 Built against the release 1.0 RTL, which counts nothing under codes 13 and
 14, the patched bench failed ``test=events`` at its first read
@@ -712,7 +714,8 @@ final-8 also ran the GM clone start-state simulation (section 4.3) on the
 ECO netlist, where it passed, and ``make -k -f eco/eco1/checks.mk
 checks-bad`` then caught every bad input on the ECO database and the
 patched RTL (run bad-8, runs/eco1.rst), as it did again with the end-word
-case added (run bad-12, on the databases of final-12).
+case added (run bad-12, on the databases of final-12, and run bad-13, on
+those of final-13).
 
 6.4 Open points
 ---------------

@@ -347,6 +347,24 @@ model-count-4   the instrument of model-count-2 on the generator of
                 events-clear-1: no event open in the nine runs, 413 killed
                 FA and FM producers decided (51 trap), 20 undecided, and the
                 nine vector files byte-identical to events-clear-1's.
+ci-3f1de5d      .ci/run with an empty HOME on a clean clone of 3f1de5d, the
+                commit of events-clear-1: passed in 11.8 minutes, with the
+                ECO configuration's lock, design and bench on the new
+                vectors.
+final-13        ``make signoff`` from a clean clone of 3f1de5d with build/
+                empty, 85 minutes: release 1.0 SIGNOFF PASS (28 checks) and
+                ECO 1 SIGNOFF OPEN on rtl alone (the same 27 registers of
+                ``u_gmul`` in cycle 166), bench 13 of 13 and gatesim 18 of
+                18 on the vectors of events-clear-1, frozen 6 of 6 (32 cells
+                added, 0 moved, 105 nets rerouted), every own script passing
+                on both databases, and ``make signoff`` ending with status
+                0. final.odb, final.v and final.def of both databases are
+                byte-identical to final-11's (runs/final_11_sha256.txt), and
+                runs/signoff.csv was rewritten unchanged.
+bad-13          ``make -k -f eco/eco1/checks.mk checks-bad`` in final-13's
+                tree, 382 s: status 0, every bad input caught on the ECO
+                database and the patched sources, the vectors without an end
+                word among them.
 ==============  ===============================================================
 
 4. Results
