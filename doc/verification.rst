@@ -613,6 +613,21 @@ in the stream. Random traffic with traps and reads of LW2 is then read in
 mid-traffic and exactly. The ring test of the patched bench also reads codes
 13 and 14 in its third counter phase.
 
+Three of the other runs count codes 13 and 14 too. In the patched bench,
+``test=bypass``, ``test=loads`` and ``test=traps`` select codes 13 and 14
+on the four counters (13 on counters 0 and 2 and 14 on 1 and 3, the other
+way round in ``test=loads``) right after the power-up reset, and read all
+four counters, both halves, once their last operation has completed. The
+generator refuses a run whose code 13 counts are zero, and its code 14
+counts too in ``test=bypass`` and ``test=loads``; ``test=traps`` reads no
+operand from LW2, so its code 14 counts must be zero. ``test=loads`` gains
+one section for this: on every thread, operations that read a load accepted
+in their own row, so from LW2, through rs1, rs2, both, the rd of STORE, the
+rs1 of PDIST and the rs2 of FSTOD. The counts are exact: 549 and 18 in
+``test=bypass``, 43 and 24 in ``test=loads``, 117 and 0 in ``test=traps``
+(codes 13 and 14). ``test=pipes``, ``test=config``, ``test=resets`` and
+``test=workload`` select no source code.
+
 6.3 Results
 -----------
 
@@ -692,6 +707,17 @@ compares the reads of the turned counters. The clean ``make signoff`` of run
 final-13 then passed bench (13 of 13), coverage, mutants and gatesim (18 of
 18) on these vectors in the ECO configuration's whole sign-off run.
 
+``test=bypass``, ``test=loads`` and ``test=traps`` then counted codes 13
+and 14 over their whole runs (section 6.2, run sources-1, ``--only
+lock,design,bench,coverage,mutants,gatesim``). Their vectors changed, from
+3404, 1100 and 1117 cycles to 3727, 1576 and 1440, and those of the other
+six runs did not. All nine runs passed on the patched RTL, all 18 items of
+``gatesim`` passed on both netlists, and coverage (99.8% and 99.7%) and
+mutants (27 of 30 and 18 of 20, the same five survivors) did not change.
+Built against the release 1.0 RTL, the patched bench failed all three at
+their first counter read (run sources-bad-1: rows 3631, 1484 and 1344,
+expected 0x225, 0x18 and 0x75, got 0).
+
 Built against the release 1.0 RTL, which counts nothing under codes 13 and
 14, the patched bench failed ``test=events`` at its first read
 (``ring response of row 412: expected 22400000006 (data up to 00000006) got
@@ -723,7 +749,9 @@ those of final-13).
 The model decides whether a killed FA or FM producer would trap only when it
 knows every operand the producer reads. Over the nine runs it decides 413
 such producers (51 of them trap) and leaves 20 undecided, none of which
-leaves an event open (run model-count-2, and runs model-count-3 and
-model-count-4 on the vectors of events-read-1 and events-clear-1); in a
-later test one may, and its read is then judged as a range. Code 14 is counted only in ``test=ring`` and
-``test=events``.
+leaves an event open (run model-count-2, and runs model-count-3 to
+model-count-5 on the vectors of events-read-1, events-clear-1 and
+sources-1); in a later test one may, and its read is then judged as a
+range. Codes 13 and 14 are not counted in ``test=pipes``,
+``test=config``, ``test=resets`` and ``test=workload``, and code 14 is zero
+in ``test=traps``, which reads no operand from LW2.

@@ -365,6 +365,27 @@ bad-13          ``make -k -f eco/eco1/checks.mk checks-bad`` in final-13's
                 tree, 382 s: status 0, every bad input caught on the ECO
                 database and the patched sources, the vectors without an end
                 word among them.
+sources-1       ``test=bypass``, ``test=loads`` and ``test=traps`` select
+                codes 13 and 14 on the four counters from their start and
+                read them at their end (exact counts 549 and 18, 43 and 24,
+                117 and 0), and ``test=loads`` gains operations that read a
+                load accepted in their own row (3727, 1576 and 1440 cycles,
+                from 3404, 1100 and 1117; the other six vector files
+                byte-identical). ``--only
+                lock,design,bench,coverage,mutants,gatesim`` on final-11's
+                ECO database: all passed, bench 13 of 13, coverage 99.8%
+                lines and 99.7% branches, gatesim 18 of 18, mutants 27 of
+                30 and 18 of 20 with the same five survivors.
+sources-bad-1   the patched testbench built with Verilator against the
+                release 1.0 RTL, which counts nothing under codes 13 and 14,
+                on the vectors of sources-1: ``test=bypass`` failed at row
+                3631, ``test=loads`` at row 1484 and ``test=traps`` at row
+                1344, each at its first counter read (expected 0x225, 0x18
+                and 0x75, got 0).
+model-count-5   the instrument of model-count-2 on the generator of
+                sources-1: no event open in the nine runs, 413 killed FA and
+                FM producers decided (51 trap), 20 undecided, and the nine
+                vector files byte-identical to sources-1's.
 ==============  ===============================================================
 
 4. Results

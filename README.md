@@ -253,7 +253,7 @@ follows the bypass choice of specification section 4.2: a producer read
 inside its use latency gives no source, and a killed FA or FM producer that
 would trap leaves the choice at its trap age, which the model decides
 where it knows the values that producer reads (no event of the nine runs
-is left open, runs model-count-2 to model-count-4). Its directed cases,
+is left open, runs model-count-2 to model-count-5). Its directed cases,
 the core reset case and the counter clear phase run at four placements of
 threads, registers and rows, the clear phase with its codes on counters
 turned by the placement, and the counters are read after every case. Runs
@@ -264,8 +264,12 @@ model-bad-6), and a fourth, which moves one count from one case to another,
 failed on these vectors, while the earlier reads at the end of each
 placement could not see it (run model-bad-7). A fifth, which relates the
 clear phase's reads to the first placement's counters at every placement,
-failed in the clear phase of the third placement (run model-bad-8;
-doc/verification.rst, section 6).
+failed in the clear phase of the third placement (run model-bad-8).
+`test=bypass`, `test=loads` and `test=traps` also count both codes over
+their whole runs and read the counters at their end, and `test=loads`
+reads loads from LW2 on every thread (run sources-1 passed bench,
+coverage, mutants and gatesim; the bench built against the release 1.0 RTL
+fails all three, run sources-bad-1; doc/verification.rst, section 6).
 
 The views of release 1.1 are written by `make eco1` into
 build/fgu_eco1/views/, with the same files as release 1.0. The LEF and SDC
