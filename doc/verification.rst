@@ -716,7 +716,9 @@ six runs did not. All nine runs passed on the patched RTL, all 18 items of
 mutants (27 of 30 and 18 of 20, the same five survivors) did not change.
 Built against the release 1.0 RTL, the patched bench failed all three at
 their first counter read (run sources-bad-1: rows 3631, 1484 and 1344,
-expected 0x225, 0x18 and 0x75, got 0).
+expected 0x225, 0x18 and 0x75, got 0). The clean ``make signoff`` of run
+final-14 then passed bench (13 of 13), coverage, mutants and gatesim (18 of
+18) on these vectors in the ECO configuration's whole sign-off run.
 
 Built against the release 1.0 RTL, which counts nothing under codes 13 and
 14, the patched bench failed ``test=events`` at its first read

@@ -386,6 +386,21 @@ model-count-5   the instrument of model-count-2 on the generator of
                 sources-1: no event open in the nine runs, 413 killed FA and
                 FM producers decided (51 trap), 20 undecided, and the nine
                 vector files byte-identical to sources-1's.
+ci-bb26f85      .ci/run with an empty HOME on a clean clone of bb26f85, which
+                records final-13 and changes only documents: passed in 9.5
+                minutes.
+ci-7d27747      .ci/run with an empty HOME on a clean clone of 7d27747, the
+                commit of sources-1: passed in 10.2 minutes.
+final-14        ``make signoff`` from a clean clone of 7d27747 with build/
+                empty, 71 minutes: release 1.0 SIGNOFF PASS (28 checks) and
+                ECO 1 SIGNOFF OPEN on rtl alone (the same 27 registers of
+                ``u_gmul`` in cycle 166), bench 13 of 13 and gatesim 18 of
+                18 on the vectors of sources-1, frozen 6 of 6 (32 cells
+                added, 0 moved, 105 nets rerouted), every own script passing
+                on both databases, and ``make signoff`` ending with status
+                0. final.odb, final.v and final.def of both databases are
+                byte-identical to final-11's (runs/final_11_sha256.txt), and
+                runs/signoff.csv was rewritten unchanged.
 ==============  ===============================================================
 
 4. Results

@@ -18,7 +18,7 @@ flow/layout_boxes.tcl and flow/layout_picture.py generate it in `make final`.
 
 ## Status
 
-Release 1.0 is **signed off**, again in run final-13, and release 1.1 (ECO
+Release 1.0 is **signed off**, again in run final-14, and release 1.1 (ECO
 1, which adds event codes 13 and 14 to the counters) is built on its
 database and is **open on one tool item**: sign-off of the ECO database
 passes every check except rtl, whose random runs report registers of u_gmul
@@ -151,7 +151,15 @@ frozen table with release 1.0's database as its start.
 Release 1.1 is built from commit fabc5dd, and commits eff3911, 8a74bde and
 c419ff2 build the same databases byte for byte; ff9a99e builds those of
 16e3c7b (run final-11) byte for byte, which were not compared with the
-earlier ones, and so does 3f1de5d (run final-13). Run final-13 was `make
+earlier ones, and so do 3f1de5d (run final-13) and 7d27747 (run
+final-14). Run final-14 was `make signoff` from a clean clone of 7d27747,
+whose `test=bypass`, `test=loads` and `test=traps` count codes 13 and 14,
+with build/ empty (71 minutes): release 1.0 SIGNOFF PASS (28 checks), ECO 1
+SIGNOFF OPEN on rtl alone (bench 13 of 13 and gatesim 18 of 18 on the new
+vectors), every own script passing on both databases, final.odb, final.v
+and final.def of both databases byte-identical to final-11's, and
+runs/signoff.csv rewritten unchanged. CI passed with an empty HOME on a
+clean clone of 7d27747 (10.2 minutes). Run final-13 was `make
 signoff` from a clean clone of 3f1de5d, whose `test=events` runs the
 counter clear phase at all four placements, with build/ empty (85
 minutes): release 1.0 SIGNOFF PASS (28 checks), ECO 1 SIGNOFF OPEN on rtl
@@ -237,7 +245,7 @@ tool row, with `make check-gm-carry`, `make clone-list` and
 bars, nothing open) on the ECO database of final-6 passed 29 checks, the
 record check among them, and failed on rtl alone (runs/release_1_1_eco1.txt).
 
-| figure | release 1.0 (final-4) | release 1.1 (final-6 to final-13) |
+| figure | release 1.0 (final-4) | release 1.1 (final-6 to final-14) |
 |---|---|---|
 | setup at SS | +21.2 ps | +21.1 ps |
 | hold at FF | +9.6 ps | +9.7 ps |
