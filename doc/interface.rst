@@ -312,22 +312,23 @@ update, the outcome is as follows.
 ==============================  ==============================================================
 Case                            Outcome
 ==============================  ==============================================================
-Ring write to a disable bit of  The ``clk`` copy changes within 3 cycles of the ring edge that
-CTRL while operations are in    serves the write. An operation whose D stage comes later sees
-flight                          the new setting, one whose D stage falls in those 3 cycles may
-                                see either, and one already past D is not affected.
+Ring write to a disable bit of  An operation whose D stage falls in the window of
+CTRL while operations are in    specification section 7.1 may see either setting. One whose D
+flight                          stage comes later sees the new setting, and one already past D
+                                is not affected.
 Ring write to GATE_OVERRIDE     No effect on any port.
 while operations are in flight
-Ring write to EVSEL or CNTEN    Counting follows the new setting within 3 ``clk`` cycles, and
-while events occur              events in those cycles may count under either setting. A
-                                select is written in an earlier ring write than the enable of
-                                its counter.
-COUNTER_CLEAR set or cleared    Within 3 ``clk`` cycles the counters go to 0, and they stay at
-while events occur              0 while the bit is set. Counting resumes within 3 cycles after
-                                it is cleared. Events in flight are not cleared: an operation
-                                whose counting edge comes after the clear falls in ``clk`` is
-                                counted, so near the fall one operation can count under code
-                                13 or 14 (release 1.1) and not under code 2.
+Ring write to EVSEL or CNTEN    An event whose counting edge ends a cycle of the window of
+while events occur              specification section 7.1 may count under either setting, or
+                                under a select that mixes the bits of the two. Later events
+                                count under the new setting. A select is written in an
+                                earlier ring write than the enable of its counter.
+COUNTER_CLEAR set or cleared    The bit is seen in ``clk`` as specification section 7.1 gives,
+while events occur              and the counters are held at 0 while it is seen set. Events
+                                in flight are not cleared. An operation whose counting edge
+                                comes after the clear falls in ``clk`` is counted, so near the
+                                fall one operation can count under code 13 or 14 (release
+                                1.1) and not under code 2.
 Read of a register in the       The write takes effect at the edge that serves it, so the read
 packet after a write to it      returns the new value.
 Write to a read-only or         Ignored. The response echoes the written data.
@@ -363,16 +364,21 @@ First cycle after the core      The first pick and load accepted are those prese
 reset ends                      cycle that ends at E2 (specification section 9.4).
                                 ``lsu_ld_ready`` rises after E1. A pick presented in an
                                 earlier cycle is ignored.
-Counter read after a core       Can return counts from before the reset until the first
-reset                           snapshot after E1 reaches the ring side, about 120 ns later.
-                                Events of operations accepted before the reset are not
-                                counted after it, under any code.
+Counter read after a core       Until the first snapshot after E1 reaches the ring side,
+reset                           about 120 ns later, a read returns the last snapshot that the
+                                ring side copied, which can be the one before the last load
+                                (specification section 7.3). Events of operations accepted
+                                before the reset are not counted after it, under any code.
 Ring reset alone                From the fall of ``ring_rst_n``, ``ring_out_valid`` and
 (``ring_rst_n`` low)            ``ring_out_data`` are 0 and any presented packet is dropped.
-                                The ring registers return to 0 at the next ``ring_clk`` edge.
-                                The ``clk`` copies follow within 3 cycles, and operations
-                                issued in that window may see either setting. Counters keep
-                                their values and stop when the cleared enables arrive.
+                                The ring registers return to 0 at the next ``ring_clk`` edge,
+                                and the ``clk`` copies follow as after a write served at that
+                                edge (specification section 7.1). Until the
+                                cleared enables arrive, a counter can count under its old
+                                select or under one whose bits are partly cleared, and a
+                                counter held by COUNTER_CLEAR can count as well
+                                (specification section 9.3). The counters then keep their
+                                values.
 First ring cycle after the      The first packet accepted is the one presented in the ring
 ring reset ends                 cycle that ends at R2, and its copy or response leaves at R2.
 Both resets at once, or         Each domain behaves as it does alone. The order of release is

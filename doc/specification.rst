@@ -250,8 +250,9 @@ ST    0    none          H4 (R-stage value of rd)  store
 
 A consumer that reads register r of thread t (as rs1, rs2, or as rd for PDIST
 and STORE) may issue L cycles or more after the youngest earlier operation of
-thread t that writes r, where L belongs to the producer's pipe. At L cycles its
-operand register captures the producer's result in the cycle that result
+thread t whose opcode writes r, whatever its later fate, where L belongs to
+that producer's pipe. Older writers of r do not bind the consumer. At L cycles
+its operand register captures the producer's result in the cycle that result
 appears. The pick unit keeps this rule, and the RTL may assume it.
 
 Issue to register write takes eight cycles (issue in cycle 0, write at the end
@@ -329,9 +330,10 @@ cycle k still chooses them. Such a consumer is itself killed and writes
 nothing, so only the event counts of section 7.2 show the choice. A trap
 clears the write valid at its age whether or not the producer is also being
 killed. A producer that matches inside its own use latency, which the pick
-unit allows only for a producer that is killed or unfinished, gives the
-operand no source, unless a load in LW2 matches as well, so that operand
-counts under neither code 13 nor code 14.
+unit allows only where that producer, or a younger writer of the same
+register, is killed or unfinished, gives the operand no source, unless a load
+in LW2 matches as well, so that operand counts under neither code 13 nor
+code 14.
 
 The selects are one-hot, computed in D and R from the tags of each age, and
 registered. Only the late results arrive late, and they enter the last AND-OR
@@ -415,9 +417,11 @@ answered. The register map is given in the interface document.
 The ring node holds the pipe disables, the clock-gate override, the counter
 clear, four event selects and four counter enables. Each configuration bit
 reaches ``clk`` through a separate two-flop synchronizer, which is not reset, so
-a core reset keeps the configuration. A change on the ring side is seen in
-``clk`` within 3 cycles, and an operation whose D stage falls in that window
-may see either setting.
+a core reset keeps the configuration. The ``clk`` cycle that contains the ring
+edge serving a write and the two cycles after it are the window of that write.
+A D stage in the window, or a counting edge that ends a cycle of the window,
+can see either setting. Later D stages and counting edges see the new
+setting.
 
 Bits of one register can reach ``clk`` a cycle apart. To keep a counter from
 counting an event of a mixed select, a select is written in an earlier ring
@@ -474,12 +478,27 @@ another from a pipe result. Like codes 4 to 8, both codes count whatever the
 operation's later fate: an operation of a disabled pipe, one that traps and
 one that is killed count as their sources say.
 
-An operation accepted in cycle c (on the pick ports in cycle c) is counted
-under codes 2 and 4 to 8 at the ``clk`` edge that ends cycle c+3, and under
-codes 13 and 14 at the edge that ends cycle c+4, one cycle later, because their
-sources are known only in its R stage. A counter counts an event if, at that
-edge, its enable and select as seen in ``clk`` choose the event and neither
-the counter clear nor the core reset holds it. So:
+Every event passes two registers before it reaches the counters, and codes
+13 and 14 are counted a cycle after the other codes of the same operation,
+because its sources are known only in its R stage. A cycle that ends at an
+edge at which the core reset is held has no events. Each code is counted at
+the ``clk`` edge given below, for an operation accepted in cycle c (on the pick
+ports in cycle c) or a load presented in cycle a.
+
+=========  ===================  ================================================
+Code       Counted at the edge  Event
+           that ends
+=========  ===================  ================================================
+1          cycle x+2            ``clk`` cycle x
+2, 4 to 8  cycle c+3            operation accepted in cycle c
+13, 14     cycle c+4            operation accepted in cycle c (release 1.1)
+3, 10, 11  cycle c+9            completion in cycle c+8
+9, 12      cycle a+2            load accepted or stalled in cycle a
+=========  ===================  ================================================
+
+A counter counts an event if, at its counting edge, its enable and select as
+seen in ``clk`` choose the event and neither the counter clear nor the core
+reset holds it. So:
 
 - The core reset clears every event in flight. No event of an operation
   accepted before a core reset is counted after it. The first operation
@@ -500,10 +519,16 @@ count in ``clk`` changes (every 64 cycles), a snapshot of all four counters,
 which is not reset, is loaded. That bit crosses to ``ring_clk`` through a
 synchronizer, and the ring side copies the snapshot when it sees the change.
 The count is 0 in the cycle that follows E1 of a core reset (section 9.4), so a
-snapshot is loaded at every 64th rising ``clk`` edge after E1 and holds the
-events of the cycles that end two or more edges before its load.
-Each edge detector resets to its own synchronizer's output, so a reset of
-either side causes at most one extra copy of a stable snapshot.
+snapshot is loaded at every 64th rising ``clk`` edge after E1 and holds every
+event counted at an edge before its load. Each edge detector resets to its own
+synchronizer's output, so a reset of either side causes at most one extra copy
+of a stable snapshot.
+
+A core reset can also cost one copy. Bit 6 rises at every other load, the
+first after E1 included. When ``rst_n`` falls less than about one ring cycle
+after such a load, the reset can clear the bit before the ring side samples
+it, and that snapshot is then never copied. A load at which the bit falls is
+always copied, because the reset holds the bit at 0.
 
 A snapshot is replaced after at most 64 core cycles (75.3 ns). The crossing
 and the copy add up to three ring cycles (30 ns), and the registered response
@@ -581,8 +606,9 @@ write nothing and do not complete. ``pick_valid`` is ignored, the counters are
 held at 0, and the outputs above are low from the moment ``rst_n`` falls. A
 write whose edge comes after the fall is suppressed. The register file contents
 and the configuration (ring registers and their ``clk`` copies) are kept. The
-ring keeps serving packets, and a counter read may return counts from before
-the reset until the first snapshot after it reaches the ring side.
+ring keeps serving packets. Until the first snapshot after the reset reaches
+the ring side, a counter read returns the last snapshot that the ring side
+copied (section 7.3).
 
 9.3 Ring reset alone
 --------------------
@@ -590,9 +616,16 @@ the reset until the first snapshot after it reaches the ring side.
 While ``ring_rst_n`` is low, the ring accepts no packet and sends none, and a
 packet presented during the reset is dropped. The ring registers return to
 their defaults (all 0) at the first ``ring_clk`` edge after the pin falls, and
-the ``clk`` copies follow within 3 core cycles. Operations issued in that
-window may see either setting. The counters keep their values and stop
-counting when the cleared enables reach ``clk``.
+the ``clk`` copies follow as after a write served at that edge (section 7.1).
+
+The reset clears each select at the same ring edge as the enable of its
+counter, and each of their bits crosses to ``clk`` alone, so the order of
+writes in section 7.1 does not hold. Until the cleared enables arrive, a
+counter can count under its old select or under one whose bits are partly
+cleared, which can choose another event (select 13 can pass through 1 and
+count ``clk`` cycles). A counter held at 0 by COUNTER_CLEAR can count as
+well, when the clear is seen to fall before the enable. The counters then keep
+their values.
 
 9.4 First transfer after a reset
 --------------------------------
