@@ -358,8 +358,11 @@ low)                            ``cmpl_*`` and ``lsu_st_*`` are 0. ``pick_valid`
                                 and no load is accepted. The ring ports carry on, and the
                                 configuration and register file contents are kept.
 Operation or load in flight     An operation in flight does not complete. A register write, of
-when ``rst_n`` falls            an operation or of a load, lands if its edge came before the
-                                fall and is suppressed otherwise.
+when ``rst_n`` falls            an operation or of a load, lands in all three copies of its
+                                bank if its edge came before the fall or is the first edge
+                                after it, and later writes are suppressed (specification
+                                section 9.2). In releases 1.0 and 1.1 a write at an edge after
+                                the fall is suppressed.
 First cycle after the core      The first pick and load accepted are those presented in the
 reset ends                      cycle that ends at E2 (specification section 9.4).
                                 ``lsu_ld_ready`` rises after E1. A pick presented in an

@@ -594,21 +594,35 @@ synchronizer in its own domain, built from flops with an asynchronous clear.
 Inside, the synchronized resets are active high (``rst`` and ``ring_rst``).
 The remaining flops reset synchronously or not at all, so they can be scan
 flops. Outputs that were loaded from flops before the reset rose
-(``lsu_ld_ready``, the bank write enables, ``cmpl_valid``, ``lsu_st_valid``,
-``ring_out_valid`` and their fields) are ANDed with the synchronized reset,
-whose flops clear asynchronously. They go low as soon as the pin falls.
+(``lsu_ld_ready``, ``cmpl_valid``, ``lsu_st_valid``, ``ring_out_valid`` and
+their fields) are ANDed with the synchronized reset, whose flops clear
+asynchronously. They go low as soon as the pin falls.
+
+The enables of state that a core reset keeps, the bank write enables and the
+snapshot load, come from flops alone. Every copy of a bank and every snapshot
+bit therefore sees one value of its enable at each edge, and the synchronous
+clears stop the enables at an edge. In releases 1.0 and 1.1 the bank write
+enables are also ANDed with the synchronized reset and the snapshot load with
+its inverse. A fall of ``rst_n`` between the clock arrivals at two capture
+points of one enable can then leave the three copies of a bank holding
+different values of one register, or load part of a snapshot.
 
 9.2 Core reset alone
 --------------------
 
-While ``rst_n`` is low, all valid bits are cleared, so operations in flight
-write nothing and do not complete. ``pick_valid`` is ignored, the counters are
-held at 0, and the outputs above are low from the moment ``rst_n`` falls. A
-write whose edge comes after the fall is suppressed. The register file contents
-and the configuration (ring registers and their ``clk`` copies) are kept. The
-ring keeps serving packets. Until the first snapshot after the reset reaches
-the ring side, a counter read returns the last snapshot that the ring side
-copied (section 7.3).
+While ``rst_n`` is low, all valid bits are cleared, so operations in flight do
+not complete. ``pick_valid`` is ignored, the counters are held at 0, and the
+outputs above are low from the moment ``rst_n`` falls. The valid bits clear at
+the first edge after the fall, so a register write due at that edge (an
+operation in W1 or a load in LW1) still lands, in all three copies of its bank,
+and later writes are suppressed. A fall within the setup time of that edge can
+delay the clear by one edge at some valid bits, and a write due at the second
+edge then lands in all three copies as well. In releases 1.0 and 1.1 a write
+whose edge comes after the fall is suppressed. The register file contents and
+the configuration (ring registers and their ``clk`` copies) are kept. The ring
+keeps serving packets. Until the first snapshot after the reset reaches the
+ring side, a counter read returns the last snapshot that the ring side copied
+(section 7.3).
 
 9.3 Ring reset alone
 --------------------

@@ -2,6 +2,7 @@
 # layout_picture.py   Placed cells by unit, macros and pins
 # ============================================================================
 # Run as: klayout -zz -rd boxes=BOXES -rd png=PNG -r flow/layout_picture.py
+# (with -rd mark_label=TEXT where the boxes hold marked cells)
 import pya
 
 width = 900
@@ -116,7 +117,6 @@ for name, box in macros:
 
 # Marked cells are well under a pixel, so each gets a square of 6 pixels.
 mark_colour = "#000000"
-mark_label = "ECO 1 cells"
 for box in marks:
     centre = box.center()
     size = 3 / scale

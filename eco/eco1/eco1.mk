@@ -86,7 +86,7 @@ runs/fgu_eco1_layout.png: $(ECO1_DIR)/final.odb $(ECO1_DIR)/1_synth.v flow/layou
 	$(call eco1_logged,BUILD_DIR=$(ECO1_DIR) PICTURE_DB=$< PICTURE_BOXES=$(ECO1_DIR)/layout_boxes.txt \
 	    PICTURE_MARK=$(ECO1_DIR)/eco1_cells.txt \
 	    $(OPENROAD) flow/layout_boxes.tcl,8_picture_boxes)
-	$(call eco1_logged,$(KLAYOUT) -rd boxes=$(ECO1_DIR)/layout_boxes.txt -rd png=$@ -r flow/layout_picture.py,8_picture)
+	$(call eco1_logged,$(KLAYOUT) -rd boxes=$(ECO1_DIR)/layout_boxes.txt -rd png=$@ -rd mark_label="ECO 1 cells" -r flow/layout_picture.py,8_picture)
 
 $(ECO1_STAMPS)/views.sha: $(ECO1_DIR)/final.odb FORCE
 	$(call content_stamp,$(ECO1_DIR)/final.odb flow/extract.tcl flow/net_names.tcl flow/views.tcl constraints/fgu_func.sdc $(COMMON),flow_sdc)
