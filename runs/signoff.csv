@@ -33,3 +33,20 @@ fgu-eco1,setup_slack_ns,0.021144
 fgu-eco1,synth_cells,35237
 fgu-eco1,timed_endpoints,14834
 fgu-eco1,wire_length_um,274907
+fgu-eco2,bench_issue_to_completion_cycles,8
+fgu-eco2,bench_ops_per_kcycle,1000
+fgu-eco2,bench_steady_from_ns,209
+fgu-eco2,bench_steady_to_ns,5147
+fgu-eco2,cell_area_um2,4939.85
+fgu-eco2,core_area_um2,10445.2
+fgu-eco2,die_area_um2,11371.5
+fgu-eco2,excepted_endpoints,894
+fgu-eco2,exceptions,20
+fgu-eco2,hold_slack_ns,0.009727
+fgu-eco2,max_delays_ns,1.176
+fgu-eco2,period_ns,1.176
+fgu-eco2,power_mw,28.4047
+fgu-eco2,setup_slack_ns,0.021144
+fgu-eco2,synth_cells,35238
+fgu-eco2,timed_endpoints,14834
+fgu-eco2,wire_length_um,274887
