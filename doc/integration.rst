@@ -539,8 +539,46 @@ off: its sign-off is open on the rtl check's random runs, whose differences
 the record of ECO 1 (runs/eco1.rst) puts down to the check's random start
 states of the register clones, with evidence but without proof.
 
-9. Estimates and Unchecked Items
-================================
+9. Release 1.2
+==============
+
+Release 1.2 is release 1.1 with ECO 2. In releases 1.0 and 1.1 a core reset
+whose ``rst_n`` falls between the clock arrivals at the capture points of one
+bank's write enable can leave the three copies of that bank holding different
+values of one register, and a fall at a snapshot load can load part of the
+snapshot (specification, section 9.1). In release 1.2 both enables come from
+flops alone. For the core, a register write due at the first ``clk`` edge
+after the fall of ``rst_n`` now lands, in all three copies, and later writes
+are suppressed (specification, section 9.2). Nothing else changes at the
+ports. ECO 2 replaces four cells of the release 1.1 database in their own
+sites, and no other cell moves. The ports, pins, pin order and outline are
+unchanged.
+
+The views of release 1.2 are written by ``make eco2`` into
+``build/fgu_eco2/views/``. They compare with the views of release 1.1 as
+follows.
+
+=================  ==================================================================
+File               Release 1.2 against release 1.1
+=================  ==================================================================
+``fgu.lef``        identical
+``fgu.sdc``        identical
+``fgu_SS.lib``     the same pins and arcs; values move by at most 14.5 ps (the falling
+                   clock-to-output of ``lsu_ld_ready[1]``, earlier, because the
+                   reset net that gates it lost a load), and the area by 0.04 um2
+``fgu_FF.lib``     the same pins and arcs; values move by at most 7.0 ps (the same arc)
+``fgu.v``          4 cells replaced, the same count
+``fgu.spef``       the 14 rerouted nets, and the coupling of their neighbours
+``fgu.gds``        the 4 cells and the rerouted wires
+=================  ==================================================================
+
+Sign-off of the ECO database passes (run eco2-3): setup of +21.1 ps at SS and
+hold of +9.7 ps at FF, as in release 1.1, and the rtl check finds no
+difference in its random runs. The scan chains and the clock tree are those
+of release 1.1.
+
+10. Estimates and Unchecked Items
+=================================
 
 The following figures are estimates, or were not checked:
 

@@ -757,3 +757,87 @@ sources-1); in a later test one may, and its read is then judged as a
 range. Codes 13 and 14 are not counted in ``test=pipes``,
 ``test=config``, ``test=resets`` and ``test=workload``, and code 14 is zero
 in ``test=traps``, which reads no operand from LW2.
+7. Release 1.2
+==============
+
+7.1 Patched model and vectors
+-----------------------------
+
+Release 1.2 takes the core reset out of the bank write enables and the
+snapshot load (specification, sections 9.1 and 9.2). The patches in eco/eco2/
+(model.patch, tb.patch) apply after those of ECO 1 to copies under
+build/fgu_eco2/src/, and the patched generator writes its vectors into
+build/fgu_eco2/tests/cases/. The model lands the register writes due at the
+end of the first row of a core reset, of the age-7 operation and of LW1, and
+then flushes the pipeline as before. Of the nine vector files only
+``test=resets`` changes, since its three mid-traffic core resets now keep
+those writes and its later random traffic follows from them. The bench built
+on the release 1.1 RTL fails it at row 737, an operation that reads a
+register written at the first edge of a reset (run resets-bad-1), and passes
+the other eight.
+
+7.2 Reset race run
+------------------
+
+A zero-delay simulation delivers the fall of ``rst_n`` to every capture point
+at once, so the race between the clock arrivals of the copies and the reset is
+made in the white-box testbench. ``test=reset_race`` compiles with
+tb/fgu_skew_icg.v, a model of ``ICGx1_ASAP7_75t_R`` with the kit cell's
+function, in place of the kit's cell file. For the one instance that the
+testbench names, the model's clock is ``clk`` delayed by a period less 40 ps,
+so that gate's edges come 40 ps early. An early gate models the skew without
+letting the flops' next enable into its latch, which a late gate would do in
+zero delay. ``rst_n`` then falls 20 ps before the ``clk`` edge at which a
+write is due.
+
+The run has the cases below. In each, the testbench first checks that the
+write is due, that the early copy has written and the others have not, and
+then that all three copies hold the new word after the edge. After the reset
+ends, the first picks read the register as rs1 and rs2 (FOR) and as rd
+(STORE, on ``lsu_st_data``), and a second write due one edge later must not
+land.
+
+======  ===============  =================  ==========
+Thread  Bank, address    Write at the edge  Early copy
+======  ===============  =================  ==========
+0       0, 3             W1 (FOR)           A
+1       0, 35            LW1                B
+2       1, 3             W1 (FOR)           C
+3       1, 35            LW1                A
+======  ===============  =================  ==========
+
+A fifth case preloads the counters and drops ``rst_n`` in the cycle that ends
+with ``snapshot_timer[5:0]`` at 63. The counters must read 0 after that edge,
+which shows that the reset reached it, and the snapshot must hold the counts
+from before it.
+
+``make -f eco/eco2/checks.mk check-reset-race`` runs it on the patched RTL,
+and ``check-reset-race-bad`` on two bad copies, each with the reset put back
+into one enable by a sed script in tests/cases/. Both are part of ``make
+eco2-checks`` and of CI.
+
+7.3 Results
+-----------
+
+In run race-1 the race run passed 40 of 40 checks on the release 1.2 RTL. The
+copy with the reset in the write enables failed 16 of them, the first at
+thread 0 register 3 with copy A early, where copies B0 and C0 kept the old
+word. The copy with the reset in the snapshot load failed the 4 snapshot
+words, which kept the snapshot before. Sign-off of the ECO database (run
+eco2-3) passed bench 13 of 13, coverage 99.8% of lines and 99.7% of branches,
+gatesim 18 of 18 and mutants 27 of 30 and 18 of 20, with the five survivors of
+section 4.1.
+
+7.4 Open points
+---------------
+
+The race run is a zero-delay simulation of the RTL with one gate early at a
+time. It does not model skew between a write gate and its macro's
+``wen_in``, or among the 192 snapshot flops, so a partly loaded snapshot is
+not shown, and it does not run on the netlists, whose hierarchical names it
+would need. The rs1 and rs2 results are read from copy A only. A fall within
+a flop's setup time of an edge, which section 9.2 of the specification
+covers, is not simulated. On the release 1.1 RTL the run fails even without
+the early gate, because in zero delay no copy writes at the first edge of the
+reset, so the disagreement between copies is shown by the early gate but the
+verdict does not rest on it alone.

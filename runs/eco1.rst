@@ -401,6 +401,13 @@ final-14        ``make signoff`` from a clean clone of 7d27747 with build/
                 0. final.odb, final.v and final.def of both databases are
                 byte-identical to final-11's (runs/final_11_sha256.txt), and
                 runs/signoff.csv was rewritten unchanged.
+final-15        ``make signoff`` from a clean clone of 770b09e with build/
+                empty on a new machine, on 2026-12-22, 57 minutes, status 0:
+                release 1.0 SIGNOFF PASS (28 checks) and ECO 1 SIGNOFF OPEN on
+                rtl alone (the same 27 registers of ``u_gmul`` in cycle 166),
+                every own script passing on both databases. final.odb,
+                final.v and final.def of both databases are byte-identical to
+                final-11's, and runs/signoff.csv was rewritten unchanged.
 ==============  ===============================================================
 
 4. Results

@@ -69,3 +69,8 @@ final-10,sign-off,sign-off,21.2,0.0,9.6,none,0,4935.6,38784,eco1.rst
 final-10-eco1,sign-off,sign-off,21.1,0.0,9.7,none,0,4939.9,38814,eco1.rst
 final-11,sign-off,sign-off,21.2,0.0,9.6,none,0,4935.6,38784,eco1.rst
 final-11-eco1,sign-off,sign-off,21.1,0.0,9.7,none,0,4939.9,38814,eco1.rst
+final-15,sign-off,sign-off,21.2,0.0,9.6,none,0,4935.6,38784,eco1.rst
+final-15-eco1,sign-off,sign-off,21.1,0.0,9.7,none,0,4939.9,38814,eco1.rst
+eco2-1,sign-off,sign-off,21.1,0.0,9.4,none,0,4939.8,38814,eco2.rst
+eco2-2,sign-off,sign-off,21.1,0.0,9.4,none,0,4939.8,38814,eco2.rst
+eco2-3,sign-off,sign-off,21.1,0.0,9.7,none,0,4939.8,38814,eco2.rst

@@ -18,12 +18,17 @@ flow/layout_boxes.tcl and flow/layout_picture.py generate it in `make final`.
 
 ## Status
 
-Release 1.0 is **signed off**, again in run final-14, and release 1.1 (ECO
-1, which adds event codes 13 and 14 to the counters) is built on its
-database and is **open on one tool item**: sign-off of the ECO database
-passes every check except rtl, whose random runs report registers of u_gmul
-that the same check proves equal (section Release 1.1). The rest of this
-section is about release 1.0.
+Release 1.2 (ECO 2 on the release 1.1 database) is **signed off** in run
+eco2-3 (section Release 1.2). It carries the event codes 13 and 14 of release
+1.1 and takes the core reset out of the register file write enables and the
+snapshot load, whose asynchronous AND in releases 1.0 and 1.1 can leave the
+three copies of a bank disagreeing after a core reset. Release 1.0 is
+**signed off**, again in run final-15, and release 1.1 (ECO 1, which adds
+event codes 13 and 14 to the counters) is built on its database and is
+**open on one tool item**: sign-off of the ECO database passes every check
+except rtl, whose random runs report registers of u_gmul that the same check
+proves equal (section Release 1.1). The rest of this section is about
+release 1.0.
 
 Release 1.0: `make signoff` was run from a clean clone of
 commit be5f5f8 with build/ empty (run final-4, 48 minutes). It built every
@@ -66,8 +71,8 @@ the routed database (runs/ring_pins_and_hold.rst), and main-8 and its clean
 rebuild final-4 identical ones through the final database, netlist and DEF
 (runs/clean_rebuild_be5f5f8.rst).
 
-Known weaknesses of release 1.0, which stay in release 1.1 and are left
-for a later release:
+Known weaknesses of release 1.0, which stay in releases 1.1 and 1.2 and
+are left for a later release:
 
 - Hold at FF has 9.6 ps of slack, on the path from the `scan_in[5]` pin
   into the first flop of chain 5; setup at SS has 21.2 ps.
@@ -93,6 +98,14 @@ for a later release:
   its size bar (1.5 times, 144,000) is twice as loose as meant. The size
   check passes at 32,210 logic cells either way, and the locked file is
   kept as it is.
+
+Releases 1.0 and 1.1 have a fault that release 1.2 mends. Their bank write
+enables are ANDed with the synchronized core reset, which falls
+asynchronously, and each enable is captured by the write gates and macros of
+three copies whose clocks arrive up to 85 ps apart. A core reset whose
+`rst_n` falls between two of those arrivals while a write is due writes one
+copy and not the others, and a fall at a snapshot load can load part of the
+snapshot (specification, section 9.1; runs/eco2.rst).
 
 ## Release 1.0
 
@@ -152,7 +165,8 @@ Release 1.1 is built from commit fabc5dd, and commits eff3911, 8a74bde and
 c419ff2 build the same databases byte for byte; ff9a99e builds those of
 16e3c7b (run final-11) byte for byte, which were not compared with the
 earlier ones, and so do 3f1de5d (run final-13) and 7d27747 (run
-final-14). Run final-14 was `make signoff` from a clean clone of 7d27747,
+final-14) and 770b09e (run final-15, 57 minutes, on a new machine, with
+the same sign-off results). Run final-14 was `make signoff` from a clean clone of 7d27747,
 whose `test=bypass`, `test=loads` and `test=traps` count codes 13 and 14,
 with build/ empty (71 minutes): release 1.0 SIGNOFF PASS (28 checks), ECO 1
 SIGNOFF OPEN on rtl alone (bench 13 of 13 and gatesim 18 of 18 on the new
@@ -238,14 +252,15 @@ RTL and 23 x2 registers change, two of them among those that the check
 names; started equal, the pair sums as in the RTL. Whether the check's random runs start the clones apart was not
 tested, since the check keeps no repeat command. Run again with the same
 signoff 1.6d on 2026-12-21 (runs eco1-rtl-retry and rtl-retry-2 to rtl-retry-11, and
-final-11, rtl-retry-12 to rtl-retry-14 on a new installation of it), the
-check reported the same 27 registers in cycle 166. The item stands open in signoff/pending as a
+final-11, rtl-retry-12 to rtl-retry-14 on a new installation of it, and
+final-15 on 2026-12-22), the check reported the same 27 registers in cycle
+166. The item stands open in signoff/pending as a
 tool row, with `make check-gm-carry`, `make clone-list` and
 `make check-clone-start` in its place, so release 1.1 is not signed off. Its release run (`make eco1-release`, the release
 bars, nothing open) on the ECO database of final-6 passed 29 checks, the
 record check among them, and failed on rtl alone (runs/release_1_1_eco1.txt).
 
-| figure | release 1.0 (final-4) | release 1.1 (final-6 to final-14) |
+| figure | release 1.0 (final-4) | release 1.1 (final-6 to final-15) |
 |---|---|---|
 | setup at SS | +21.2 ps | +21.1 ps |
 | hold at FF | +9.6 ps | +9.7 ps |
@@ -285,6 +300,69 @@ are identical to release 1.0's. runs/fgu_eco1_layout.png shows the ECO
 database with the 32 new cells marked in black, and runs/stage_table_eco1.tsv
 and runs/clone_list_eco1.tsv are its stage table and clone list.
 
+## Release 1.2
+
+Release 1.2 is release 1.1 with ECO 2, a fix made on the release 1.1
+database. Both the bank write enables and the snapshot load come from flops
+alone, so every copy of a bank and every snapshot bit sees one value at each
+edge, and the synchronous clears of the write valids and the snapshot timer
+stop them at the first edge after `rst_n` falls. A register write due at
+that edge lands in all three copies, and later writes are suppressed
+(specification, section 9.2). Nothing else changes at the ports, and the
+ports, pins, pin order and outline are unchanged. doc/integration.rst,
+section 9, lists what changed for the core and which views differ, and
+runs/eco2.rst is the record.
+
+Releases 1.0 and 1.1 stay as they are and are rebuilt by the same `make`.
+The RTL, model and testbench changes of release 1.2 are patches in eco/eco2/,
+which `make eco2-src` applies after those of ECO 1 to copies under
+build/fgu_eco2/src/. The ECO is the script eco/eco2/eco2.tcl on
+build/fgu_eco1/final.odb. It finds by query every gate that takes the reset
+into an enable, replaces three of them by the gate without the reset input,
+and keeps the fourth, the snapshot load select, for the snapshot timer, whose
+bit 6 shares it, putting a gate without the reset in place of the buffer it
+drives. Each new cell takes the old cell's site, and no cell moves. The
+patched RTL, synthesized with the base's script, is the ECO configuration's
+netlist for `equiv`, and signoff/fgu_eco2.toml holds the frozen table with
+release 1.1's database as its start.
+
+Run eco2-3 was `make eco2-signoff` on the databases of run final-15 (a
+clean `make signoff` of 770b09e, 57 minutes, whose databases are
+byte-identical to final-11's). It ended in **SIGNOFF PASS** with 29 checks
+passed: frozen 6 of 6, equiv with all 3417 registers proved, rtl with no
+difference in its 64 random runs, bench 13 of 13, gatesim 18 of 18, coverage
+99.8% of lines and 99.7% of branches, and mutants 27 of 30 and 18 of 20 with
+the five survivors of release 1.1. Every own script passed on the ECO
+database (run eco2-checks-1), and each failed on its bad input (run
+eco2-bad-1). The release run (`make eco2-release`, the release bars, nothing
+open) on that database passed 30 checks, the record check among them
+(runs/release_1_2_eco2.txt). Release 1.2 is built from commit 898ce85.
+
+| figure | release 1.1 (final-15) | release 1.2 (eco2-3) |
+|---|---|---|
+| setup at SS | +21.1 ps | +21.1 ps |
+| hold at FF | +9.7 ps | +9.7 ps |
+| cells moved, added, removed | | 0, 4, 4 (goal: 0, at most 10) |
+| nets routed again | | 14 (goal: at most 40) |
+| placed cells | 38,814 | 38,814 |
+| power, IR drop on VDD | 28.4 mW, 0.80% | 28.4 mW, 0.80% |
+
+The race that zero-delay simulation cannot show is made in the white-box
+testbench's `test=reset_race` (`make -f eco/eco2/checks.mk
+check-reset-race`): a cell model of the clock gate clocks the write gate of
+one copy 40 ps early, and `rst_n` falls 20 ps before the `clk` edge of a due
+write, from W1 and from LW1 on both banks, and in the cycle of a snapshot
+load. All three copies and the rs1, rs2 and rd reads must give the new word,
+and the snapshot the counts from before the reset. With the reset put back
+into either enable, the run fails (`check-reset-race-bad`). The vectors'
+`test=resets` expects the writes of the first edge of a reset, and the
+release 1.1 RTL fails it at row 737 (run resets-bad-1).
+
+The views of release 1.2 are written by `make eco2` into
+build/fgu_eco2/views/. The LEF and SDC are identical to release 1.1's.
+runs/fgu_eco2_layout.png shows the ECO database with the 4 new cells marked
+in black.
+
 ## Targets and results
 
 Each target of the specification is listed below against the figure of run
@@ -320,8 +398,9 @@ runs/reports_final4.txt.
 ## Using the repository
 
 The test command that CI runs is `make test`. CI (.ci/run) also runs the
-flow to global placement with its early checks, and applies the release 1.1
-patches and runs the ECO configuration's lock, design and bench.
+flow to global placement with its early checks, applies the release 1.1 and
+release 1.2 patches and runs each ECO configuration's lock, design and
+bench, and runs the reset race with its bad cases.
 
 | command | what it does |
 |---|---|
@@ -332,12 +411,13 @@ patches and runs the ECO configuration's lock, design and bench.
 | `make final` | clock tree, global and detailed routing, ECO and its threshold swaps, fill, GDS and the layout picture |
 | `make views` | GDS, LEF, Liberty at SS and at FF (one corner a session, no driving cell on the clocks), netlist, SPEF and SDC in build/fgu/views/ |
 | `make checks` | the project's own scripts: clock report with the SE slew, stage table, clone list, scan shift, four-state simulation of the RTL and of the final netlist, white-box runs, GM carry proof, the GM clone start-state simulation of the final netlist and the read-back of the views; `make checks-bad` runs each on its bad input |
-| `make signoff` | everything above from a clean checkout, then the whole sign-off run with `--record` and every own script, then the same for ECO 1 |
+| `make signoff` | everything above from a clean checkout, then the whole sign-off run with `--record` and every own script, then the same for ECO 1 and for ECO 2 |
 | `make release` | the whole sign-off run with the release bars, on the built database |
 | `make eco1-src` | the release 1.1 patches applied to copies of rtl/, tb/ and model/ in build/fgu_eco1/src/, and the patched vectors |
 | `make eco1` | ECO 1 on the release 1.0 database: patched netlist, ECO, final database, GDS, picture and views in build/fgu_eco1/ |
 | `make eco1-signoff` | the whole sign-off run of signoff/fgu_eco1.toml with `--record`, then `make eco1-checks`, the own scripts on the ECO database and the patched RTL |
 | `make eco1-release` | the ECO configuration with the release bars |
+| `make eco2-src`, `make eco2`, `make eco2-signoff`, `make eco2-release` | the same for ECO 2 on the release 1.1 database, in build/fgu_eco2/; `make eco2-checks` adds the reset race runs of the white-box testbench |
 | `make eco1-rtl-probe` | the rtl check alone on a copy of the ECO database with the GM operand clones' loads moved to their originals |
 | `make excerpts RUN=NAME` | short report excerpts of the last sign-off run (worst setup and hold paths, layer usage, insertion delay, utilization) into runs/reports_NAME.txt |
 
