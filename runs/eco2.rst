@@ -16,6 +16,13 @@ differently as rs1, rs2 and rd until it is written again. A fall at a snapshot
 edge can load part of the 192 snapshot bits. No constraint times these paths,
 and a zero-delay simulation delivers the fall to every capture point at once.
 
+The other places where a synchronized reset reaches logic without a flop
+feed no state that its reset keeps: the outputs ``lsu_ld_ready``,
+``cmpl_valid``, ``lsu_st_valid``, ``ring_out_valid`` and ``ring_out_data``,
+which must drop at once, the load acceptance behind ``lsu_ld_ready``, whose
+LW1 register the same reset clears, and the ring's packet acceptance, which
+gates writes to registers that the ring reset clears.
+
 2. Change
 ---------
 

@@ -1,6 +1,8 @@
 # ============================================================================
 # eco2.mk   ECO 2 of release 1.2 on the release 1.1 database
 # ============================================================================
+# The rules follow those of ECO 1 but are kept apart from them, so that a
+# later ECO cannot change how an earlier release is rebuilt.
 ECO2_DIR     := build/fgu_eco2
 ECO2_SRC     := $(ECO2_DIR)/src
 ECO2_STAMPS  := $(ECO2_DIR)/stamps

@@ -361,7 +361,8 @@ release 1.1 RTL fails it at row 737 (run resets-bad-1).
 The views of release 1.2 are written by `make eco2` into
 build/fgu_eco2/views/. The LEF and SDC are identical to release 1.1's.
 runs/fgu_eco2_layout.png shows the ECO database with the 4 new cells marked
-in black.
+in black, and runs/stage_table_eco2.tsv and runs/clone_list_eco2.tsv are its
+stage table and clone list (run eco2-checks-1).
 
 ## Targets and results
 
