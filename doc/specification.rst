@@ -598,14 +598,15 @@ flops. Outputs that were loaded from flops before the reset rose
 their fields) are ANDed with the synchronized reset, whose flops clear
 asynchronously. They go low as soon as the pin falls.
 
-The enables of state that a core reset keeps, the bank write enables and the
-snapshot load, come from flops alone. Every copy of a bank and every snapshot
-bit therefore sees one value of its enable at each edge, and the synchronous
-clears stop the enables at an edge. In releases 1.0 and 1.1 the bank write
-enables are also ANDed with the synchronized reset and the snapshot load with
-its inverse. A fall of ``rst_n`` between the clock arrivals at two capture
-points of one enable can then leave the three copies of a bank holding
-different values of one register, or load part of a snapshot.
+In release 1.2 the enables of state that a core reset keeps, the bank write
+enables and the snapshot load, come from flops alone. Every copy of a bank
+and every snapshot bit therefore sees one value of its enable at each edge,
+and the synchronous clears stop the enables at an edge. In releases 1.0 and
+1.1 the bank write enables are also ANDed with the synchronized reset and the
+snapshot load with its inverse. A fall of ``rst_n`` between the clock
+arrivals at two capture points of one enable can then leave the three copies
+of a bank holding different values of one register, or load part of a
+snapshot.
 
 9.2 Core reset alone
 --------------------
