@@ -556,7 +556,7 @@ unchanged.
 
 The views of release 1.2 are written by ``make eco2`` into
 ``build/fgu_eco2/views/``. They compare with the views of release 1.1 as
-follows.
+follows (views of runs eco2-3 and final-15).
 
 =================  ==================================================================
 File               Release 1.2 against release 1.1
