@@ -126,6 +126,15 @@ eco2-bad-1      ``make -k -f eco/eco2/checks.mk checks-bad`` in the same
 eco2-release-1  ``make eco2-release`` on the database of eco2-3, the release
                 bars with nothing open: SIGNOFF PASS, 30 checks, the record
                 check among them (runs/release_1_2_eco2.txt).
+final-16        ``make signoff`` from a clean clone of 8a19dfa with build/
+                empty, 85 minutes, status 0: release 1.0 SIGNOFF PASS (28
+                checks), release 1.1 SIGNOFF OPEN on rtl alone (the same 27
+                registers), release 1.2 SIGNOFF PASS (29 checks), every own
+                script passing on all three databases. final.odb, final.v and
+                final.def of release 1.0 and 1.1 are byte-identical to
+                final-11's and those of release 1.2 to eco2-3's
+                (runs/final_16_sha256.txt), and runs/signoff.csv and the
+                three layout pictures were rewritten unchanged.
 search-bad-1    the rewrite part of eco/eco2/eco2.tcl on the release 1.1
                 database, with the snapshot search cut to the multiplexer of
                 bit 0: it stopped with ``u_counters._787_ still has the reset

@@ -74,3 +74,6 @@ final-15-eco1,sign-off,sign-off,21.1,0.0,9.7,none,0,4939.9,38814,eco1.rst
 eco2-1,sign-off,sign-off,21.1,0.0,9.4,none,0,4939.8,38814,eco2.rst
 eco2-2,sign-off,sign-off,21.1,0.0,9.4,none,0,4939.8,38814,eco2.rst
 eco2-3,sign-off,sign-off,21.1,0.0,9.7,none,0,4939.8,38814,eco2.rst
+final-16,sign-off,sign-off,21.2,0.0,9.6,none,0,4935.6,38784,eco2.rst
+final-16-eco1,sign-off,sign-off,21.1,0.0,9.7,none,0,4939.9,38814,eco2.rst
+final-16-eco2,sign-off,sign-off,21.1,0.0,9.7,none,0,4939.8,38814,eco2.rst

@@ -19,16 +19,16 @@ flow/layout_boxes.tcl and flow/layout_picture.py generate it in `make final`.
 ## Status
 
 Release 1.2 (ECO 2 on the release 1.1 database) is **signed off** in run
-eco2-3 (section Release 1.2). It carries the event codes 13 and 14 of release
-1.1 and takes the core reset out of the register file write enables and the
-snapshot load, whose asynchronous AND in releases 1.0 and 1.1 can leave the
-three copies of a bank disagreeing after a core reset. Release 1.0 is
-**signed off**, again in run final-15, and release 1.1 (ECO 1, which adds
-event codes 13 and 14 to the counters) is built on its database and is
-**open on one tool item**: sign-off of the ECO database passes every check
-except rtl, whose random runs report registers of u_gmul that the same check
-proves equal (section Release 1.1). The rest of this section is about
-release 1.0.
+eco2-3 and again in the clean rebuild final-16 (section Release 1.2). It
+carries the event codes 13 and 14 of release 1.1 and takes the core reset out
+of the register file write enables and the snapshot load, whose asynchronous
+AND in releases 1.0 and 1.1 can leave the three copies of a bank disagreeing
+after a core reset. Release 1.0 is **signed off**, again in runs final-15 and
+final-16, and release 1.1 (ECO 1, which adds event codes 13 and 14 to the
+counters) is built on its database and is **open on one tool item**:
+sign-off of the ECO database passes every check except rtl, whose random runs
+report registers of u_gmul that the same check proves equal (section
+Release 1.1). The rest of this section is about release 1.0.
 
 Release 1.0: `make signoff` was run from a clean clone of
 commit be5f5f8 with build/ empty (run final-4, 48 minutes). It built every
@@ -337,6 +337,12 @@ database (run eco2-checks-1), and each failed on its bad input (run
 eco2-bad-1). The release run (`make eco2-release`, the release bars, nothing
 open) on that database passed 30 checks, the record check among them
 (runs/release_1_2_eco2.txt). Release 1.2 is built from commit 898ce85.
+Run final-16 was `make signoff` from a clean clone of 8a19dfa, which builds
+the same, with build/ empty (85 minutes, status 0): release 1.0 SIGNOFF PASS,
+release 1.1 SIGNOFF OPEN on rtl alone, release 1.2 SIGNOFF PASS, every own
+script passing on all three databases, the databases of releases 1.0 and 1.1
+byte-identical to final-11's and that of release 1.2 to eco2-3's
+(runs/final_16_sha256.txt), and runs/signoff.csv rewritten unchanged.
 
 | figure | release 1.1 (final-15) | release 1.2 (eco2-3) |
 |---|---|---|
