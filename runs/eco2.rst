@@ -135,6 +135,11 @@ final-16        ``make signoff`` from a clean clone of 8a19dfa with build/
                 final-11's and those of release 1.2 to eco2-3's
                 (runs/final_16_sha256.txt), and runs/signoff.csv and the
                 three layout pictures were rewritten unchanged.
+ci-a4cce7e      .ci/run with an empty HOME on a clean clone of a4cce7e, with
+                ECO 2's lock, design and bench and the race runs: passed in
+                9.3 minutes.
+ci-10d785e      the same on a clean clone of 10d785e, which records final-16:
+                passed in 9.8 minutes.
 search-bad-1    the rewrite part of eco/eco2/eco2.tcl on the release 1.1
                 database, with the snapshot search cut to the multiplexer of
                 bit 0: it stopped with ``u_counters._787_ still has the reset
