@@ -207,11 +207,11 @@ Bits   Field          Reset  Meaning when set
 3.3 EVSEL
 ---------
 
-EVSEL holds the event code of each counter. The codes are listed in
-specification section 7.2. Release 1.1 adds code 13 (an operation takes an
-operand from a pipe result or a hold register) and code 14 (an operation takes
-an operand from LW2), which count one cycle later than the acceptance codes of
-the same operation. In release 1.0 both codes count nothing.
+EVSEL holds the event code of each counter. The codes and the edge at which
+each is counted are listed in specification section 7.2. Release 1.1 adds
+code 13 (an operation takes an operand from a pipe result or a hold register)
+and code 14 (an operation takes an operand from LW2). In release 1.0 both
+codes count nothing.
 
 =====  =============  =====  =============================================
 Bits   Field          Reset  Meaning
