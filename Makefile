@@ -177,14 +177,15 @@ $(VIEWS)/fgu.lef: $(STAMPS)/views.sha $(BUILD_DIR)/final.gds
 # Sign-off
 # ============================================================================
 # Every check runs even when an earlier one fails, and the target fails if
-# any did. Release 1.0 is signed off first, then ECO 1 on its database and
-# ECO 2 on the database of ECO 1.
+# any did. Release 1.0 is signed off first, then ECO 1 on its database,
+# ECO 2 on the database of ECO 1 and ECO 3 on the database of ECO 2.
 signoff: final views
 	status=0; \
 	$(SIGNOFF) run signoff/fgu.toml -j $(CORES) --out build/signoff-full --record -v || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k eco1-signoff || status=1; \
 	$(MAKE) -k eco2-signoff || status=1; \
+	$(MAKE) -k eco3-signoff || status=1; \
 	exit $$status
 
 # The release bars leave nothing open.
@@ -232,3 +233,8 @@ include eco/eco1/eco1.mk
 # ECO 2, release 1.2
 # ============================================================================
 include eco/eco2/eco2.mk
+
+# ============================================================================
+# ECO 3, release 1.3
+# ============================================================================
+include eco/eco3/eco3.mk

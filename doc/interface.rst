@@ -361,16 +361,22 @@ Operation or load in flight     An operation in flight does not complete. A regi
 when ``rst_n`` falls            an operation or of a load, lands in all three copies of its
                                 bank if its edge came before the fall or is the first edge
                                 after it, and later writes are suppressed (specification
-                                section 9.2). In releases 1.0 and 1.1 a write at an edge after
-                                the fall is suppressed.
+                                section 9.2). A fall close to the first edge can let a write at
+                                the second edge land as well, with its own data and in all
+                                three copies, a load presented in the cycle of the fall among
+                                them; in release 1.2 such a load can be written with the
+                                previous load's data. In releases 1.0 and 1.1 a write at an
+                                edge after the fall is suppressed.
 First cycle after the core      The first pick and load accepted are those presented in the
 reset ends                      cycle that ends at E2 (specification section 9.4).
                                 ``lsu_ld_ready`` rises after E1. A pick presented in an
                                 earlier cycle is ignored.
-Counter read after a core       Until the first snapshot after E1 reaches the ring side,
+Counter read after a core       Until the first snapshot after E2 reaches the ring side,
 reset                           about 120 ns later, a read returns the last snapshot that the
                                 ring side copied, which can be the one before the last load
-                                (specification section 7.3). Events of operations accepted
+                                (specification section 7.3). Every snapshot holds whole counts;
+                                in release 1.2 one loaded at the second edge after the fall
+                                can hold counts that the reset cleared in part. Events of operations accepted
                                 before the reset are not counted after it, under any code.
 Ring reset alone                From the fall of ``ring_rst_n``, ``ring_out_valid`` and
 (``ring_rst_n`` low)            ``ring_out_data`` are 0 and any presented packet is dropped.

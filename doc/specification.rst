@@ -348,7 +348,9 @@ operand registers, each behind a separate clock gate.
 
 A load is accepted in cycle a when ``lsu_ld_valid`` and
 ``lsu_ld_ready[lsu_ld_tid[1]]`` are both high. It sits in LW1 in cycle a+1, is
-written at the end of cycle a+1, and is held in LW2 in cycle a+2. Operations
+written at the end of cycle a+1, and is held in LW2 in cycle a+2. From release
+1.3 the LW1 data register takes the data of every presented load, accepted or
+not; only an accepted load sets LW1 valid and is written. Operations
 issued in cycle a or later read the loaded value, from LW2 when issued in cycle
 a and from the SRAM when issued later. Operations issued before cycle a read the
 old value.
@@ -500,8 +502,11 @@ A counter counts an event if, at its counting edge, its enable and select as
 seen in ``clk`` choose the event and neither the counter clear nor the core
 reset holds it. So:
 
-- The core reset clears every event in flight. No event of an operation
-  accepted before a core reset is counted after it. The first operation
+- The core reset clears every event in flight, and the counters one edge
+  later (section 9.2). An event whose counting edge is the first edge after
+  ``rst_n`` falls is still counted, and the counters are cleared at the next
+  edge, so no event of an operation accepted before a core reset is counted
+  after it. The first operation
   accepted after the reset, presented in the cycle that ends at E2
   (section 9.4), is counted under codes 13 and 14 at the edge that ends the
   fourth cycle after E2, as any other.
@@ -518,17 +523,27 @@ The ring reads a copy of the counters. Each time bit 6 of a free-running 7-bit
 count in ``clk`` changes (every 64 cycles), a snapshot of all four counters,
 which is not reset, is loaded. That bit crosses to ``ring_clk`` through a
 synchronizer, and the ring side copies the snapshot when it sees the change.
-The count is 0 in the cycle that follows E1 of a core reset (section 9.4), so a
-snapshot is loaded at every 64th rising ``clk`` edge after E1 and holds every
+The count is 0 in the cycle that follows E2 of a core reset (section 9.4), so a
+snapshot is loaded at every 64th rising ``clk`` edge after E2 and holds every
 event counted at an edge before its load. Each edge detector resets to its own
 synchronizer's output, so a reset of either side causes at most one extra copy
 of a stable snapshot.
 
+A core reset clears the count and the counters at one edge, from a flop
+copy of the synchronized reset: the second rising ``clk`` edge after
+``rst_n`` falls, or the third when the fall comes within that flop's setup
+time. Until that edge both run on, and the count then holds at 0 until E2. A
+core reset makes no load of its own: between the fall and the clearing edge a
+load comes only at an edge where the count reads 63, as at any other, so at
+most once, and it holds whole counts, as they stood after the edge before
+it.
+
 A core reset can also cost one copy. Bit 6 rises at every other load, the
-first after E1 included. When ``rst_n`` falls less than about one ring cycle
+first after E2 included. When ``rst_n`` falls less than about one ring cycle
 after such a load, the reset can clear the bit before the ring side samples
-it, and that snapshot is then never copied. A load at which the bit falls is
-always copied, because the reset holds the bit at 0.
+it, and that snapshot is then never copied. A load at the clearing edge at
+which the bit would rise leaves it at 0 and is not copied either. A load at
+which the bit falls is always copied, because the reset holds the bit at 0.
 
 A snapshot is replaced after at most 64 core cycles (75.3 ns). The crossing
 and the copy add up to three ring cycles (30 ns), and the registered response
@@ -598,7 +613,7 @@ flops. Outputs that were loaded from flops before the reset rose
 their fields) are ANDed with the synchronized reset, whose flops clear
 asynchronously. They go low as soon as the pin falls.
 
-In release 1.2 the enables of state that a core reset keeps, the bank write
+From release 1.2 the enables of state that a core reset keeps, the bank write
 enables and the snapshot load, come from flops alone. Every copy of a bank
 and every snapshot bit therefore sees one value of its enable at each edge,
 and the synchronous clears stop the enables at an edge. In releases 1.0 and
@@ -608,18 +623,35 @@ arrivals at two capture points of one enable can then leave the three copies
 of a bank holding different values of one register, or load part of a
 snapshot.
 
+The synchronized reset reaches the synchronous clears through paths that are
+not timed, so at the first edge after the fall each flop that it clears may
+take the clear or miss it. In release 1.3 no state that a core reset keeps is
+loaded from flops that can disagree in that way. The counters and the
+snapshot timer clear from ``rst_q``, a flop copy of the synchronized reset
+whose paths are timed. The LW1 data register takes every presented load, so
+its clock gate's enable holds no reset, and whenever LW1 valid is set at an
+edge, the data of the same load is taken at that edge. In release 1.2 the
+first edge can clear part of the timer and the counters, and the second edge
+then loads a snapshot that no counter held; and the first edge can set LW1
+valid while the LW1 data gate, enabled by the load acceptance, stays shut,
+so that the second edge writes the previous load's data.
+
 9.2 Core reset alone
 --------------------
 
 While ``rst_n`` is low, all valid bits are cleared, so operations in flight do
-not complete. ``pick_valid`` is ignored, the counters are held at 0, and the
-outputs above are low from the moment ``rst_n`` falls. The valid bits clear at
-the first edge after the fall, so a register write due at that edge (an
-operation in W1 or a load in LW1) still lands, in all three copies of its bank,
-and later writes are suppressed. A fall within the setup time of that edge can
-delay the clear by one edge at some valid bits, and a write due at the second
-edge then lands in all three copies as well. In releases 1.0 and 1.1 a write
-whose edge comes after the fall is suppressed. The register file contents and
+not complete. ``pick_valid`` is ignored, and the outputs above are low from
+the moment ``rst_n`` falls. The valid bits clear at the first edge after the
+fall, so a register write due at that edge (an operation in W1 or a load in
+LW1) still lands, in all three copies of its bank, and later writes are
+suppressed. A fall close to that edge can reach some valid bits after their
+capture, and a write due at the second edge then lands in all three copies as
+well, with the data of its own operation or load, a load presented in the
+cycle of the fall among them. In releases 1.0 and 1.1 a write whose edge
+comes after the fall is suppressed. The counters and the snapshot count run
+on to the second edge after the fall (the third for a fall within the setup
+time of ``rst_q``), are cleared there and are held at 0 until E2 (section
+7.3). The register file contents and
 the configuration (ring registers and their ``clk`` copies) are kept. The ring
 keeps serving packets. Until the first snapshot after the reset reaches the
 ring side, a counter read returns the last snapshot that the ring side copied
@@ -667,8 +699,9 @@ ring    packet presented in the ring cycle        its copy or response leaves at
 
 ``fgu_clock_gate`` wraps the kit cell ``ICGx1_ASAP7_75t_R``. The data registers
 of each pipe stage and the operand registers of each pipe sit behind a gate
-whose enable is the valid bit of the stage that feeds them, or the override
-(CTRL bit 4), and whose test enable is ``scan_en``. Valid bits, tags, the
+whose enable is the valid bit of the stage that feeds them (for the LW1 data
+register, ``lsu_ld_valid`` from release 1.3), or the override (CTRL bit 4),
+and whose test enable is ``scan_en``. Valid bits, tags, the
 completion delay line and control are not gated. A disabled pipe receives no
 valid operations, so its data clocks stay off. Inside ``fgu_rf_sram`` the
 macro's read clock is gated by its read enable and the write clock by its write

@@ -835,9 +835,80 @@ The race run is a zero-delay simulation of the RTL with one gate early at a
 time. It does not model skew between a write gate and its macro's
 ``wen_in``, or among the 192 snapshot flops, so a partly loaded snapshot is
 not shown, and it does not run on the netlists, whose hierarchical names it
-would need. The rs1 and rs2 results are read from copy A only. A fall within
-a flop's setup time of an edge, which section 9.2 of the specification
-covers, is not simulated. On the release 1.1 RTL the run fails even without
+would need. The rs1 and rs2 results are read from copy A only. A fall that
+reaches some valid bits after their capture at the first edge, which section
+9.2 of the specification covers, is not made in this run; release 1.3's run
+makes it at the snapshot timer, a counter and LW1 valid (section 8.2). On the
+release 1.1 RTL the run fails even without
 the early gate, because in zero delay no copy writes at the first edge of the
 reset, so the disagreement between copies is shown by the early gate but the
 verdict does not rest on it alone.
+
+8. Release 1.3
+==============
+
+8.1 Patched model and vectors
+-----------------------------
+
+Release 1.3 clears the counters and the snapshot timer from ``rst_q``, a flop
+copy of the synchronized core reset, and enables the LW1 data gate with
+``lsu_ld_valid`` alone (specification, sections 5.1, 7.3, 9.1 and 9.2). The
+patches in eco/eco3/ apply after those of ECO 1 and ECO 2 to copies under
+build/fgu_eco3/src/, and the patched generator writes its vectors into
+build/fgu_eco3/tests/cases/. The model counts the events whose counting edge
+ends the first row of a core reset and clears the counters from the second
+row, and its snapshot count is 0 in the second row after the reset, so the
+first load after a reset comes one row later. Of the nine vector files,
+``test=resets`` and ``test=ring`` change, each by one idle row that an exact
+snapshot read places one row later; the other seven are byte-identical to
+release 1.2's.
+
+8.2 Late reset cases
+--------------------
+
+The reset reaches the synchronous clears through paths that are not timed,
+so at the first edge after the fall some flops can capture before it arrives.
+A zero-delay simulation delivers it to all at once, so ``test=reset_race``
+gains two cases in which the testbench gives the named flops, just after the
+edge, the values they would have taken with the reset low, read before the
+edge:
+
+- Counter 0 counts ``clk`` cycles (code 1) and is set to 319 in the cycle
+  that ends with the snapshot timer going from 126 to 127. ``rst_n`` falls 20
+  ps before that edge, and the timer and bits 7:0 of counter 0 miss the
+  reset. After five cycles of reset, the snapshot must hold the one loaded
+  before the fall or the count after the edge (305 or 320 in this case), and
+  so must the CNT0_LO read on the ring about 30 ns after the release.
+- Register 7 of thread 0 holds an old word, and the last load wrote register
+  8, so LW1's data register holds that load's data. A load of a new word to
+  register 7 is presented in the cycle of the fall, and LW1 valid misses the
+  reset. After the reset every copy of register 7 must hold the old word or
+  the new one.
+
+The fifth case of section 7.2 now checks that the counters are 0 after the
+second edge after the fall, not the first. ``make -f eco/eco3/checks.mk
+check-reset-race`` runs the whole race run on the patched RTL, and
+``check-reset-race-bad`` on four bad copies, made by sed scripts in
+tests/cases/: the reset back in the write enables and in the snapshot load
+(as for release 1.2), the counters and timer cleared by ``rst`` again
+(reset_race_counter_clear.sed), and the LW1 data gate enabled by the load
+acceptance again (reset_race_lw1_gate.sed). Each must fail on its own check.
+Both targets are part of ``make eco3-checks`` and of CI.
+
+8.3 Results
+-----------
+
+RESULTS
+
+8.4 Open points
+---------------
+
+The late reset cases stand for a late arrival by setting flops after the
+edge; they do not time the reset's paths, which no constraint times, and
+they choose one set of late flops each. The snapshot case makes the timer and
+eight counter bits late, and the load case LW1 valid alone. A fall within the
+setup time of ``rst_q`` itself, which moves the clearing edge of the counters
+and the timer to the third edge, is not simulated, and neither is the
+metastability of ``rst_q``, which samples a signal that rises asynchronously
+and has a cycle less its paths' delay to settle. The cases run on the RTL
+only. The points of section 7.4 stand for the rest of the run.
