@@ -577,7 +577,54 @@ hold of +9.7 ps at FF, as in release 1.1, and the rtl check finds no
 difference in its random runs. The scan chains and the clock tree are those
 of release 1.1.
 
-10. Estimates and Unchecked Items
+10. Release 1.3
+===============
+
+Release 1.3 is release 1.2 with ECO 3. In release 1.2 the first ``clk`` edge
+after the fall of ``rst_n`` can clear part of the snapshot timer and the
+counters, and the second edge can then load a snapshot that no counter held,
+which a counter read returns after the reset; the same edge can set LW1 valid
+while the LW1 data register keeps the previous load's data, which the second
+edge then writes to the new load's register (specification, section 9.1). In
+release 1.3 the counters and the snapshot timer clear from a flop copy of the
+synchronized reset, one edge later than before, and the LW1 data register
+takes every presented load. For the core, every snapshot holds whole counts,
+a register write at the second edge after the fall carries its own data, and
+the first snapshot after a core reset comes 64 edges after E2 rather than E1
+(specification, sections 7.3 and 9.2). Nothing else changes at the ports.
+ECO 3 adds a flop and an inverter in free sites and replaces one gate in its
+own site, and no other cell moves. The ports, pins, pin order and outline are
+unchanged.
+
+The views of release 1.3 are written by ``make eco3`` into
+``build/fgu_eco3/views/``. They compare with the views of release 1.2 as
+follows (views of run eco3-1 and of the rebuilt release 1.2, byte-identical
+to eco2-3's database).
+
+=================  ==================================================================
+File               Release 1.3 against release 1.2
+=================  ==================================================================
+``fgu.lef``        identical
+``fgu.sdc``        identical
+``fgu_SS.lib``     the same pins and arcs; values move by at most 9.2 ps (the setup of
+                   ``lsu_ld_tid[1]``, shorter, because the LW1 gate no longer reads the
+                   load acceptance), and by at most 3.1 ps upwards (the hold of
+                   ``lsu_ld_valid``); the area grows by 0.28 um2 and the ``clk`` pin
+                   capacitance by 0.001 fF
+``fgu_FF.lib``     the same pins and arcs; values move by at most 12.7 ps (the same
+                   arc), and by at most 8.8 ps upwards (the setup of ``lsu_ld_valid``)
+``fgu.v``          2 cells added (an SDFHx1 and an INVx2) and 1 replaced (an AO31x2
+                   by an OR2x2)
+``fgu.spef``       the 13 rerouted nets, and the coupling of their neighbours
+``fgu.gds``        the 3 cells and the rerouted wires
+=================  ==================================================================
+
+Sign-off of the ECO database passes (run eco3-1): setup of +21.1 ps at SS
+and hold of +9.7 ps at FF, as in release 1.2.
+The scan chain that takes the new flop is one flop longer, and the new flop
+hangs on an existing leaf of the clock tree.
+
+11. Estimates and Unchecked Items
 =================================
 
 The following figures are estimates, or were not checked:

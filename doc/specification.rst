@@ -502,11 +502,10 @@ A counter counts an event if, at its counting edge, its enable and select as
 seen in ``clk`` choose the event and neither the counter clear nor the core
 reset holds it. So:
 
-- The core reset clears every event in flight, and the counters one edge
-  later (section 9.2). An event whose counting edge is the first edge after
-  ``rst_n`` falls is still counted, and the counters are cleared at the next
-  edge, so no event of an operation accepted before a core reset is counted
-  after it. The first operation
+- The core reset clears every event in flight. An event whose counting edge
+  is the first edge after ``rst_n`` falls is still counted, but the counters
+  are cleared after it (section 7.3), so no event of an operation accepted
+  before a core reset is counted after it. The first operation
   accepted after the reset, presented in the cycle that ends at E2
   (section 9.4), is counted under codes 13 and 14 at the edge that ends the
   fourth cycle after E2, as any other.
@@ -529,10 +528,9 @@ event counted at an edge before its load. Each edge detector resets to its own
 synchronizer's output, so a reset of either side causes at most one extra copy
 of a stable snapshot.
 
-A core reset clears the count and the counters at one edge, from a flop
-copy of the synchronized reset: the second rising ``clk`` edge after
-``rst_n`` falls, or the third when the fall comes within that flop's setup
-time. Until that edge both run on, and the count then holds at 0 until E2. A
+A core reset clears the count and the counters at one edge: the second
+rising ``clk`` edge after ``rst_n`` falls, or the third when the fall comes
+within the setup time of ``rst_q`` (section 9.1). Until that edge both run on, and the count then holds at 0 until E2. A
 core reset makes no load of its own: between the fall and the clearing edge a
 load comes only at an edge where the count reads 63, as at any other, so at
 most once, and it holds whole counts, as they stood after the edge before
@@ -628,8 +626,8 @@ not timed, so at the first edge after the fall each flop that it clears may
 take the clear or miss it. In release 1.3 no state that a core reset keeps is
 loaded from flops that can disagree in that way. The counters and the
 snapshot timer clear from ``rst_q``, a flop copy of the synchronized reset
-whose paths are timed. The LW1 data register takes every presented load, so
-its clock gate's enable holds no reset, and whenever LW1 valid is set at an
+whose paths are timed (section 7.3). The LW1 data register takes every
+presented load (sections 5.1 and 10.1), so whenever LW1 valid is set at an
 edge, the data of the same load is taken at that edge. In release 1.2 the
 first edge can clear part of the timer and the counters, and the second edge
 then loads a snapshot that no counter held; and the first edge can set LW1
@@ -648,10 +646,8 @@ suppressed. A fall close to that edge can reach some valid bits after their
 capture, and a write due at the second edge then lands in all three copies as
 well, with the data of its own operation or load, a load presented in the
 cycle of the fall among them. In releases 1.0 and 1.1 a write whose edge
-comes after the fall is suppressed. The counters and the snapshot count run
-on to the second edge after the fall (the third for a fall within the setup
-time of ``rst_q``), are cleared there and are held at 0 until E2 (section
-7.3). The register file contents and
+comes after the fall is suppressed. The counters and the snapshot count are
+cleared and held as section 7.3 gives. The register file contents and
 the configuration (ring registers and their ``clk`` copies) are kept. The ring
 keeps serving packets. Until the first snapshot after the reset reaches the
 ring side, a counter read returns the last snapshot that the ring side copied

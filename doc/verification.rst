@@ -898,7 +898,30 @@ Both targets are part of ``make eco3-checks`` and of CI.
 8.3 Results
 -----------
 
-RESULTS
+In run race-2 the race run passed 45 of 45 checks on the release 1.3 RTL: the
+snapshot of counter 0 held 320, the count after the edge, and every copy of
+register 7 the new word. The same testbench on the release 1.2 RTL failed 5 of
+them (run race12-1): the snapshot and the CNT0_LO read held 64, and the three
+copies of register 7 the previous load's word. Each bad copy failed on its own
+check:
+
+================================  ======================================================
+Bad input                         First failure
+================================  ======================================================
+reset_race_write_enable.sed       16 of 45 checks, thread 0 register 3 after a reset
+                                  during a W1 write (copy A early): copy B0 kept the old
+                                  word
+reset_race_snapshot_load.sed      4 of 45 checks, the snapshot of counter 0 after a reset
+                                  in its load cycle kept the snapshot before
+reset_race_counter_clear.sed      2 of 45 checks, the snapshot of counter 0 after a reset
+                                  that reached the timer late is 64
+reset_race_lw1_gate.sed           3 of 45 checks, the three copies of register 7 hold
+                                  the previous load's word
+================================  ======================================================
+
+Sign-off of the ECO database (run eco3-1) passed bench 13 of 13, coverage
+99.8% of lines and 99.7% of branches, gatesim 18 of 18 and mutants 27 of 30
+and 18 of 20, with the five survivors of section 4.1.
 
 8.4 Open points
 ---------------

@@ -50,3 +50,20 @@ fgu-eco2,setup_slack_ns,0.021144
 fgu-eco2,synth_cells,35238
 fgu-eco2,timed_endpoints,14834
 fgu-eco2,wire_length_um,274887
+fgu-eco3,bench_issue_to_completion_cycles,8
+fgu-eco3,bench_ops_per_kcycle,1000
+fgu-eco3,bench_steady_from_ns,209
+fgu-eco3,bench_steady_to_ns,5147
+fgu-eco3,cell_area_um2,4940.13
+fgu-eco3,core_area_um2,10445.2
+fgu-eco3,die_area_um2,11371.5
+fgu-eco3,excepted_endpoints,894
+fgu-eco3,exceptions,20
+fgu-eco3,hold_slack_ns,0.009729
+fgu-eco3,max_delays_ns,1.176
+fgu-eco3,period_ns,1.176
+fgu-eco3,power_mw,28.4369
+fgu-eco3,setup_slack_ns,0.021144
+fgu-eco3,synth_cells,35233
+fgu-eco3,timed_endpoints,14838
+fgu-eco3,wire_length_um,274930

@@ -18,13 +18,17 @@ flow/layout_boxes.tcl and flow/layout_picture.py generate it in `make final`.
 
 ## Status
 
-Release 1.2 (ECO 2 on the release 1.1 database) is **signed off** in run
-eco2-3 and again in the clean rebuild final-16 (section Release 1.2). It
-carries the event codes 13 and 14 of release 1.1 and takes the core reset out
-of the register file write enables and the snapshot load, whose asynchronous
-AND in releases 1.0 and 1.1 can leave the three copies of a bank disagreeing
-after a core reset. Release 1.0 is **signed off**, again in runs final-15 and
-final-16, and release 1.1 (ECO 1, which adds event codes 13 and 14 to the
+Release 1.3 (ECO 3 on the release 1.2 database) is **signed off** in run
+eco3-1 (section Release 1.3). It clears the event counters and the snapshot
+timer from a flop copy of the core reset and takes the load acceptance out of
+the LW1 data gate, so that no state that a core reset keeps is loaded from
+flops that the reset has cleared or updated in part. Release 1.2 (ECO 2 on
+the release 1.1 database) is **signed off** in run eco2-3 and again in the
+clean rebuild final-16 (section Release 1.2). It carries the event codes 13
+and 14 of release 1.1 and takes the core reset out of the register file write
+enables and the snapshot load, whose asynchronous AND in releases 1.0 and 1.1
+can leave the three copies of a bank disagreeing after a core reset. Release
+1.0 is **signed off**, again in runs final-15 and final-16, and release 1.1 (ECO 1, which adds event codes 13 and 14 to the
 counters) is built on its database and is **open on one tool item**:
 sign-off of the ECO database passes every check except rtl, whose random runs
 report registers of u_gmul that the same check proves equal (section
@@ -106,6 +110,18 @@ three copies whose clocks arrive up to 85 ps apart. A core reset whose
 `rst_n` falls between two of those arrivals while a write is due writes one
 copy and not the others, and a fall at a snapshot load can load part of the
 snapshot (specification, section 9.1; runs/eco2.rst).
+
+Release 1.2 has a fault that release 1.3 mends. The reset
+reaches the synchronous clears through paths that are not timed, so the
+first `clk` edge after `rst_n` falls can clear part of the snapshot timer and
+the counters. In release 1.2 the second edge can then load a snapshot that
+no counter held, which a counter read returns after the reset, and the first
+edge can set LW1 valid while the LW1 data gate, enabled by the load
+acceptance and so by the reset, stays shut, so that the second edge writes
+the previous load's data to the new load's register (specification, section
+9.1; runs/eco3.rst). Releases 1.0 and 1.1 do not have it, because the reset
+in their snapshot load and write enables blocks both loads at the second
+edge.
 
 ## Release 1.0
 
@@ -370,6 +386,75 @@ runs/fgu_eco2_layout.png shows the ECO database with the 4 new cells marked
 in black, and runs/stage_table_eco2.tsv and runs/clone_list_eco2.tsv are its
 stage table and clone list (run eco2-checks-1).
 
+## Release 1.3
+
+Release 1.3 is release 1.2 with ECO 3, a fix made on the release 1.2
+database. The counters and the snapshot timer clear from `rst_q`, a flop
+copy of the synchronized core reset, whose paths to them are timed, so all
+of them clear at one edge, the second after `rst_n` falls; a snapshot loaded
+before that edge holds whole counts. The LW1 data register takes every
+presented load, so its gate's enable holds no reset, and a load that LW1
+valid takes at an edge is always taken with its data. After a core reset the
+first snapshot comes 64 edges after E2, one edge later than in release 1.2
+(specification, sections 7.3 and 9.2). Nothing else changes at the ports,
+and the ports, pins, pin order and outline are unchanged.
+doc/integration.rst, section 10, lists what changed for the core and which
+views differ, and runs/eco3.rst is the record.
+
+Releases 1.0 to 1.2 stay as they are and are rebuilt by the same `make`.
+The RTL, model and testbench changes of release 1.3 are patches in eco/eco3/,
+which `make eco3-src` applies after those of ECO 1 and ECO 2 to copies under
+build/fgu_eco3/src/. The ECO is the script eco/eco3/eco3.tcl on
+build/fgu_eco2/final.odb. It finds by query the nine gates that take the
+reset into the clears of the 7 timer flops and 192 counter flops, adds the
+scan flop `u_counters.rst_q_reg` and an inverter in free sites, moves the
+nine reset inputs to them, and replaces the LW1 gate's enable, an AO31x2 of
+`lsu_ld_valid`, the two acceptance terms and the override, by an OR2x2 of
+`lsu_ld_valid` and the override in its own site. No cell moves. The new flop
+joins the scan chain of its nearest register and takes that register's clock
+leaf. The patched RTL, synthesized with the base's script, is the ECO
+configuration's netlist for `equiv`, and signoff/fgu_eco3.toml holds the
+frozen table with release 1.2's database as its start.
+
+Run eco3-1 was `make eco3` and then `make eco3-signoff` on the databases of
+releases 1.0 to 1.2 rebuilt in this tree from 8a4769b, whose final
+databases are byte-identical to final-16's. Sign-off ended in **SIGNOFF
+PASS** with 29 checks passed: frozen 6 of 6, equiv with all 3418 registers
+proved, rtl with no difference in its 64 random runs, bench 13 of 13, gatesim
+18 of 18, coverage 99.8% of lines and 99.7% of branches, and mutants 27 of 30
+and 18 of 20 with the five survivors of release 1.1. Every own script passed
+on the ECO database (run eco3-1), and each failed on its bad input (run
+eco3-bad-1). The release run (`make eco3-release`, the release bars,
+nothing open) on that database passed 30 checks, the record check among them
+(runs/release_1_3_eco3.txt). Release 1.3 is built from commit 7779675.
+
+| figure | release 1.2 (eco2-3) | release 1.3 (eco3-1) |
+|---|---|---|
+| setup at SS | +21.1 ps | +21.1 ps |
+| hold at FF | +9.7 ps | +9.7 ps |
+| cells moved, added, removed | 0, 4, 4 | 0, 3, 1 (goal: 0, at most 10) |
+| nets routed again | 14 | 17 (goal: at most 40) |
+| placed cells | 38,814 | 38,816 |
+| power, IR drop on VDD | 28.4 mW, 0.80% | 28.4 mW, 0.80% |
+
+The white-box testbench's `test=reset_race` gains two cases in which the
+reset reaches some flops after their capture at the first edge (`make -f
+eco/eco3/checks.mk check-reset-race`; doc/verification.rst, section 8). In
+the first, the snapshot timer and bits 7:0 of counter 0 miss the reset at
+the edge that takes the timer from 126 to 127 with the counter at 319: the
+release 1.2 RTL loads and returns 64, and the release 1.3 RTL loads and
+returns 320, the count after that edge. In the second, LW1 valid misses the
+reset in the cycle of a load: the release 1.2 RTL writes the previous load's
+data to the new load's register in all three copies, and the release 1.3 RTL
+writes the new data (run race12-1). With the counter clears or the LW1 gate
+put back as in release 1.2, the run fails (`check-reset-race-bad`).
+
+The views of release 1.3 are written by `make eco3` into
+build/fgu_eco3/views/. The LEF and SDC are identical to release 1.2's.
+runs/fgu_eco3_layout.png shows the ECO database with the 3 new cells marked
+in black, and runs/stage_table_eco3.tsv and runs/clone_list_eco3.tsv are its
+stage table and clone list (run eco3-1).
+
 ## Targets and results
 
 Each target of the specification is listed below against the figure of run
@@ -405,9 +490,10 @@ runs/reports_final4.txt.
 ## Using the repository
 
 The test command that CI runs is `make test`. CI (.ci/run) also runs the
-flow to global placement with its early checks, applies the release 1.1 and
-release 1.2 patches and runs each ECO configuration's lock, design and
-bench, and runs the reset race with its bad cases.
+flow to global placement with its early checks, applies the release 1.1,
+1.2 and 1.3 patches and runs each ECO configuration's lock, design and
+bench, and runs the reset races of releases 1.2 and 1.3 with their bad
+cases.
 
 | command | what it does |
 |---|---|
@@ -418,13 +504,14 @@ bench, and runs the reset race with its bad cases.
 | `make final` | clock tree, global and detailed routing, ECO and its threshold swaps, fill, GDS and the layout picture |
 | `make views` | GDS, LEF, Liberty at SS and at FF (one corner a session, no driving cell on the clocks), netlist, SPEF and SDC in build/fgu/views/ |
 | `make checks` | the project's own scripts: clock report with the SE slew, stage table, clone list, scan shift, four-state simulation of the RTL and of the final netlist, white-box runs, GM carry proof, the GM clone start-state simulation of the final netlist and the read-back of the views; `make checks-bad` runs each on its bad input |
-| `make signoff` | everything above from a clean checkout, then the whole sign-off run with `--record` and every own script, then the same for ECO 1 and for ECO 2 |
+| `make signoff` | everything above from a clean checkout, then the whole sign-off run with `--record` and every own script, then the same for ECO 1, ECO 2 and ECO 3 |
 | `make release` | the whole sign-off run with the release bars, on the built database |
 | `make eco1-src` | the release 1.1 patches applied to copies of rtl/, tb/ and model/ in build/fgu_eco1/src/, and the patched vectors |
 | `make eco1` | ECO 1 on the release 1.0 database: patched netlist, ECO, final database, GDS, picture and views in build/fgu_eco1/ |
 | `make eco1-signoff` | the whole sign-off run of signoff/fgu_eco1.toml with `--record`, then `make eco1-checks`, the own scripts on the ECO database and the patched RTL |
 | `make eco1-release` | the ECO configuration with the release bars |
 | `make eco2-src`, `make eco2`, `make eco2-signoff`, `make eco2-release` | the same for ECO 2 on the release 1.1 database, in build/fgu_eco2/; `make eco2-checks` adds the reset race runs of the white-box testbench |
+| `make eco3-src`, `make eco3`, `make eco3-signoff`, `make eco3-release` | the same for ECO 3 on the release 1.2 database, in build/fgu_eco3/; `make eco3-checks` adds the reset race runs with the late reset cases |
 | `make eco1-rtl-probe` | the rtl check alone on a copy of the ECO database with the GM operand clones' loads moved to their originals |
 | `make excerpts RUN=NAME` | short report excerpts of the last sign-off run (worst setup and hold paths, layer usage, insertion delay, utilization) into runs/reports_NAME.txt |
 
@@ -447,7 +534,7 @@ The block is flat, so a flat timing run across a hierarchy does not apply.
 | constraints/ | SDC of the func and shift modes |
 | flow/ | one Tcl script for each stage of the flow |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configurations of release 1.0 and ECO 1, locked limits and the pending list |
-| eco/eco1/ | ECO 1 of release 1.1: RTL, model and testbench patches, the ECO scripts, its design file and make rules |
+| signoff/ | sign-off configurations of release 1.0 and of ECO 1 to 3, locked limits and the pending list |
+| eco/eco1/, eco/eco2/, eco/eco3/ | ECO 1 of release 1.1, ECO 2 of release 1.2 and ECO 3 of release 1.3: RTL, model and testbench patches, the ECO scripts, each design file and make rules |
 | doc/ | specification, interface, integration datasheet, verification and design review |
 | runs/ | run table, run records, report excerpts (runs/reports_final4.txt, written by scripts/report_excerpts.py), the stage table, the clone list and the layout picture |
