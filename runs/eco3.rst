@@ -138,6 +138,19 @@ eco1-rtl-22     the rtl check alone of signoff/fgu_eco1.toml on the rebuilt
 eco3-release-1  ``make eco3-release`` (at 4 jobs) on the database of eco3-1,
                 the release bars with nothing open: SIGNOFF PASS, 30 checks,
                 the record check among them (runs/release_1_3_eco3.txt).
+ci-8210ad0      .ci/run with an empty HOME on a clean clone of 8210ad0, with
+                the lock, design and bench of all three ECO configurations
+                and the race runs of releases 1.2 and 1.3: passed in 21
+                minutes.
+final-17        ``make signoff`` from a clean clone of 7779675 with build/
+                empty, stopped by its own 150-minute time-out during ECO 2's
+                own scripts: release 1.0 SIGNOFF PASS (28 checks), release 1.1
+                SIGNOFF OPEN on rtl alone, release 1.2 SIGNOFF PASS (29
+                checks), the final databases of releases 1.0 to 1.2
+                byte-identical to eco3-1's start. ECO 2's own scripts and
+                ``make eco3-signoff`` were started again in the same clone
+                and had not ended when this record was written, so release
+                1.3 is not yet rebuilt from a clean checkout.
 ==============  ===============================================================
 
 5. Results

@@ -78,3 +78,4 @@ final-16,sign-off,sign-off,21.2,0.0,9.6,none,0,4935.6,38784,eco2.rst
 final-16-eco1,sign-off,sign-off,21.1,0.0,9.7,none,0,4939.9,38814,eco2.rst
 final-16-eco2,sign-off,sign-off,21.1,0.0,9.7,none,0,4939.8,38814,eco2.rst
 eco3-1,sign-off,sign-off,21.1,0.0,9.7,none,0,4940.1,38816,eco3.rst
+final-17,sign-off,sign-off,21.2,0.0,9.6,none,0,4935.6,38784,eco3.rst

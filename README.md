@@ -426,7 +426,11 @@ and 18 of 20 with the five survivors of release 1.1. Every own script passed
 on the ECO database (run eco3-1), and each failed on its bad input (run
 eco3-bad-1). The release run (`make eco3-release`, the release bars,
 nothing open) on that database passed 30 checks, the record check among them
-(runs/release_1_3_eco3.txt). Release 1.3 is built from commit 7779675.
+(runs/release_1_3_eco3.txt). Release 1.3 is built from commit 7779675. A
+clean `make signoff` of that commit (run final-17) rebuilt releases 1.0 to
+1.2 byte for byte with their verdicts as before, but stopped at its
+time-out before ECO 3, so release 1.3 has not yet been rebuilt from a clean
+checkout (runs/eco3.rst, section 4).
 
 | figure | release 1.2 (eco2-3) | release 1.3 (eco3-1) |
 |---|---|---|
