@@ -143,14 +143,19 @@ ci-8210ad0      .ci/run with an empty HOME on a clean clone of 8210ad0, with
                 and the race runs of releases 1.2 and 1.3: passed in 21
                 minutes.
 final-17        ``make signoff`` from a clean clone of 7779675 with build/
-                empty, stopped by its own 150-minute time-out during ECO 2's
-                own scripts: release 1.0 SIGNOFF PASS (28 checks), release 1.1
-                SIGNOFF OPEN on rtl alone, release 1.2 SIGNOFF PASS (29
-                checks), the final databases of releases 1.0 to 1.2
-                byte-identical to eco3-1's start. ECO 2's own scripts and
-                ``make eco3-signoff`` were started again in the same clone
-                and had not ended when this record was written, so release
-                1.3 is not yet rebuilt from a clean checkout.
+                empty, stopped by its own 150-minute time-out at the start of
+                ECO 2's own scripts: release 1.0 SIGNOFF PASS (28 checks),
+                release 1.1 SIGNOFF OPEN on rtl alone, release 1.2 SIGNOFF
+                PASS (29 checks), their final databases byte-identical to
+                final-16's. In the same clone, ECO 2's own scripts (all
+                passed) and ``make eco3-signoff`` (37 minutes) were then run:
+                release 1.3 SIGNOFF PASS (29 checks), every own script
+                passing. Its final.v is byte-identical to eco3-1's, but
+                final.odb and final.def are not: one line differs, the order
+                of the pins of ``u_counters.rst_q_n``. eco3.tcl rewires the
+                nine gates in the order of ``lsort -unique`` on database
+                handles, which follows memory addresses, not names; the
+                connections, wires and timing (8_final.rpt) are the same.
 ==============  ===============================================================
 
 5. Results

@@ -427,10 +427,12 @@ on the ECO database (run eco3-1), and each failed on its bad input (run
 eco3-bad-1). The release run (`make eco3-release`, the release bars,
 nothing open) on that database passed 30 checks, the record check among them
 (runs/release_1_3_eco3.txt). Release 1.3 is built from commit 7779675. A
-clean `make signoff` of that commit (run final-17) rebuilt releases 1.0 to
-1.2 byte for byte with their verdicts as before, but stopped at its
-time-out before ECO 3, so release 1.3 has not yet been rebuilt from a clean
-checkout (runs/eco3.rst, section 4).
+clean `make signoff` of that commit (run final-17, finished in two parts
+after its time-out) rebuilt releases 1.0 to 1.2 byte for byte with their
+verdicts as before and release 1.3 with SIGNOFF PASS; its release 1.3
+netlist is byte-identical to eco3-1's, and its database differs only in the
+order of one net's pins, since eco3.tcl orders its edits by database handle
+(runs/eco3.rst, section 4).
 
 | figure | release 1.2 (eco2-3) | release 1.3 (eco3-1) |
 |---|---|---|
